@@ -122,11 +122,6 @@ moved to the region's edge. The groups
 and regions are removed at the end of placement, because later stages put hold delay
 cells on the SRAM inputs, and those must land in the channels.
 
-Synthesis and repair give every tied pin a tie cell of its own, and most of them tie
-the reset pins of flops without a reset (1,937 cells, 0.014 mm2, in run R4). After
-repair, the tie cells that lie in the same 40 um square share one cell, up to the
-fanout limit of 8. On R4's placement that leaves 424 of them.
-
 Keep-out, pins and layers
 -------------------------
 
@@ -206,21 +201,19 @@ C1, and 34 in a row along one adder path on the first full RTL). Every rebuffer 
 next to another one is therefore removed again, and a second pass runs without
 buffering.
 
-Hold is repaired with a 0.05 ns margin, with ``scan_en`` and ``scan_mode`` released,
-so that the shift paths between flops are repaired too. The estimate after the tree is
-optimistic on hold (in run R1 it read +0.078 ns there, while the routed SRAM data pins
-failed by 0.84 ns), and the ECO stage repairs what extraction finds. Runs R2 to R4 used
-0.15 ns, which put 2,492 delay cells here in run R4, after which the routed database
-missed hold at only 15 endpoints. On R4's placement the 0.05 ns margin gives 1,549.
-Hold repair may not deepen a setup miss, because with that allowed it put 0.7 ns delay
-cells on the register read path of ``u_regs``.
+Hold is repaired with a 0.15 ns margin, with ``scan_en`` and ``scan_mode`` released,
+so that the shift paths between flops are repaired too. The margin is wide because
+the estimate after the tree is optimistic on hold. In run R1 it read +0.078 ns there,
+while the routed SRAM data pins failed by 0.84 ns. Hold repair may not deepen a setup
+miss, because with that allowed it put 0.7 ns delay cells on the register read path
+of ``u_regs``.
 
 The two-corner hold repair leaves out the paths from ``clk`` into ``ctl_clk``. With the
 slow gate latency at the fast corner, it put delay cells on those paths for misses that
 do not exist and broke their setup. They are repaired afterwards in a session with the
 fast corner alone, in which every other hold check is set aside, because that session
-cannot see setup at the slow corner. These paths keep a 0.15 ns margin, because the
-routing and ECO stages leave them out of their own hold repair.
+cannot see setup at the slow corner. The routing stage leaves the same paths out of its
+own hold repair.
 
 Routing
 -------
@@ -267,20 +260,10 @@ its 64 fF keeps only its nearest load and hands the others to a buffer beside th
 On run R4 the bin macros' write data, address and enable and four MER outputs had
 failed sign-off's electrical check (run R5).
 
-``eco_hold.tcl`` first takes out delay cells that the estimates before routing made
-too many. On run R4's final database 1,990 of its 3,420 delay cells each had more hold
-slack at both corners than their own delay and 0.1 ns. The step visits the cells with
-over 0.35 ns of hold slack, most slack first, and removes one when the paths through
-it keep 0.1 ns at each corner after losing its delay at that corner. Cells that feed a
-macro or a port, or whose merged net would pass a fanout of 8, stay. A merged net is
-timed as an ideal wire until extraction, which reads hold early, so the check errs on
-the safe side.
-
-The step then repairs hold with delay cells at a 0.05 ns margin, with ``scan_en`` and
-``scan_mode`` released and without deepening a setup miss. Hold is repaired here on the
-extracted wires, because the SRAM data pins passed on the estimates before routing and
-failed after extraction (runs R1 and R2). Paths from ``clk`` into ``ctl_clk`` are left
-out, as in the routing stage.
+``eco_hold.tcl`` repairs hold with delay cells at a 0.05 ns margin, with ``scan_en`` and ``scan_mode`` released and without
+deepening a setup miss. Hold is repaired here on the extracted wires, because the SRAM
+data pins passed on the estimates before routing and failed after extraction (runs R1
+and R2).
 
 After the edits, cells that kept their master and place are locked and the new and
 resized cells are legalized. Every net whose pins, cells or places changed loses its
@@ -288,11 +271,9 @@ wires and is routed again by the incremental global route and the detailed route
 followed by at most three antenna rounds and the fill. The stage counts the cells it
 added itself, because the resizer's summary undercounts them.
 
-Note that the ECO session has both corners loaded, so it reads hold from ``clk`` into
-``ctl_clk`` too early at the fast corner. In run R4 its hold repair still covered those
-paths and put 568 delay cells on 657 endpoints, while the routed database, timed one
-corner at a time, missed hold at 15 endpoints, none of them into ``ctl_clk``. The
-one-corner reports after the ECO and in the final stage time those paths.
+Note that the ECO session has both corners loaded. Its hold repair can therefore add
+delay cells from ``clk`` into ``ctl_clk`` that a one-corner session would not ask for,
+though never at the cost of setup.
 
 Final database and views
 ------------------------

@@ -14,8 +14,8 @@ set_case_analysis 0 [get_ports scan_en]
 # and u_state_carrier, next to the capture and write-back registers, and the rest of the loop logic south of
 # u_state_timing. Each loop path then went around the end of the macro up to four times, and the carrier phase
 # missed setup by 3.2 ns after routing (run R3). Before the tree, the cells of the one-cycle loop paths that lie
-# over the northwest macros are mirrored below the stack (see below). Only the restore and write-back paths,
-# which have a whole cycle, then cross the macro.
+# over the northwest macros are moved to the middle of the loop's other cells. Only the restore and write-back
+# paths, which have a whole cycle, then cross the macro.
 set loop_registers [get_cells {u_carrier/phase_q* u_carrier/freq_q* u_carrier/phase_ahead* u_carrier/phase_step*
   u_carrier/freq_step* u_carrier/gap_half* u_timing/mu_q* u_timing/integ_q* u_timing/step_q* u_timing/integ_free_q*
   u_timing/integ_step_q*}]
@@ -308,13 +308,10 @@ if {[llength $chained]} {
 }
 stamp "setup repair without buffering"
 
-# Scan enable and scan mode are released, so that the shift paths get hold repair too. Hold repair leaves paths
-# that miss setup alone. On run R2 an endpoint's hold slack after extraction, timed one corner at a time, fell
-# short of this stage's estimate by up to 0.18 ns (slow) and 0.07 ns (fast). A margin of 0.15 ns covered that gap
-# but put 2,492 delay cells here in run R4, where the ECO stage then found only 15 endpoints under zero on the
-# extracted routes. The ECO stage repairs hold on the extracted wires of each corner, so this stage takes 0.05 ns
-# and leaves the rest of the gap to it: on run R4's placed database that gives 1,280 endpoints and 1,549 cells
-# instead of 2,023 and 2,492.
+# Scan enable and scan mode are released, so that the shift paths get hold repair too. On run R2 an endpoint's
+# hold slack after extraction, timed one corner at a time, fell short of this stage's estimate by up to 0.18 ns
+# (slow) and 0.07 ns (fast) for nine endpoints in ten, hence the margin. Hold repair leaves paths that miss setup
+# alone.
 #
 # With both corners loaded, ctl_clk takes the slow latency up to its gate at the fast corner too. Hold repair
 # then put up to 1.7 ns of delay cells on paths from clk into u_regs for misses that do not exist, and broke
@@ -322,7 +319,7 @@ stamp "setup repair without buffering"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.15
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
@@ -356,8 +353,7 @@ check_clock_slew 0.15
 save_checkpoint 5_cts
 
 # HOLD INTO CTL_CLK
-# Every other hold check is set aside in this session, because it cannot see setup at the slow corner. The ECO
-# stage, with both corners loaded, cannot judge these paths, so they keep the full margin of 0.15 ns here.
+# Every other hold check is set aside in this session, because it cannot see setup at the slow corner
 run_corner fast 5_cts_control {
   set ::clock_tree_built 1
   load_checkpoint 5_cts
