@@ -141,8 +141,10 @@ ci-flow: check early scan-sim
 # SIGN-OFF
 # Every stage to the views, the feed points and then the command and the project's own checks on the final
 # database. Each check runs even when one before it failed, and the target fails at the end if any did.
-# signoff/evm.toml names the files under build/evm, so no other build folder can be signed off.
+# signoff/evm.toml names the files under build/evm, so no other build folder can be signed off. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 CHECKS := $(BUILD_DIR)/checks
+SIGNOFF_FLAGS ?=
 signoff: $(VIEWS)/evm.lef power-sources
 	@test "$(BUILD_DIR)" = build/evm || { echo "signoff/evm.toml reads build/evm, not $(BUILD_DIR)"; exit 1; }
 	@mkdir -p $(CHECKS)
@@ -152,7 +154,7 @@ signoff: $(VIEWS)/evm.lef power-sources
 	  if "$$@" > $(CHECKS)/$$name.log 2>&1; then echo "PASS $$name: $$(tail -n 1 $(CHECKS)/$$name.log)"; \
 	  else echo "FAIL $$name: $$(tail -n 1 $(CHECKS)/$$name.log)"; failed="$$failed $$name"; fi; \
 	}; \
-	check signoff signoff run signoff/evm.toml -j $(NUM_THREADS); \
+	check signoff signoff run signoff/evm.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS); \
 	check xcheck $(XCHECK); \
 	check scan-sim scripts/scan_shift.sh $(BUILD_DIR)/8_final.odb build/scan; \
 	check floorplan env CHECK_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \

@@ -130,7 +130,7 @@ foreach entry $slew_pins {
     "resized [get_full_name $inst] $original to $master"}]
   if {[pin_slew $pin] > $pin_margin * $limit} {
     insert_buffer -buffer_cell $input_buffer -load_pins [list $pin] -location [beside $pin] \
-      -buffer_name eco_slew -net_name eco_slew
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
     append action ", buffered with $input_buffer"
     incr buffered
   }
@@ -169,8 +169,10 @@ foreach pin $load_pins {
   foreach entry [lrange $loads 1 end] {
     lappend moved [lindex $entry 1]
   }
+  # insert_buffer numbers the cell and the net from one counter each, so equal prefixes can give a cell and a net
+  # the same name, which the written netlist cannot hold
   insert_buffer -buffer_cell $output_buffer -load_pins $moved -location [beside $pin] \
-    -buffer_name eco_load -net_name eco_load
+    -buffer_name eco_load_buffer -net_name eco_load_net
   puts [format "eco: load %s %.1f -> %.1f fF, %s takes %d of %d loads, %s kept at %.1f um" $name \
     [expr {$initial * 1e15}] [expr {[net_load [get_nets -of_objects $pin]] * 1e15}] $output_buffer [llength $moved] \
     [llength $loads] [get_full_name [lindex $loads 0 1]] [expr {double([lindex $loads 0 0]) / $dbu}]]
