@@ -579,10 +579,12 @@ the clock tree and repair, and the macros take 0.553 mm2. With a core inset of
 The first full pass (runs R1 and R2) ran on the outline that the flow sized before
 the tree (2205 x 1470 um, 50.8% after the tree). From run R3 on, the flow takes the
 fixed height of 1425 um, which is also a sign-off goal (die area at most
-3,046,000 um2). Run R4 (flow of commit b1b91b2) measured 52.7% after placement
-and 56.7% on the final database, 0.996 mm2 of standard cells. The tree, repair
-and hold cells added 0.108 mm2, of which hold delay cells are 0.056 mm2, so the
-target of 54% is missed by 2.7 points (runs/). The state macros
+3,046,000 um2). Run R6 (release 1.0) measured 52.7% after placement and 56.8%
+on the final database, 0.997 mm2 of standard cells. The tree, repair and hold
+cells added 0.110 mm2, of which hold delay cells are 0.057 mm2, so the target of
+54% is missed by 2.8 points. Run R7 reached 55.8% with shared tie cells and fewer
+hold cells, but missed setup (runs/). Flops, logic and their repair buffers alone
+take 0.855 mm2, so 54% also needs 0.049 mm2 out of them. The state macros
 stand in the northwest beside the equalizer, and the MER and bin macros stand in
 the southeast under the keep-out, each facing its capture registers. Stream in is
 on the west edge, AXI4-Lite, ``ctl_phase``, ``ctl_rst_n`` and scan on the south

@@ -80,5 +80,25 @@ was not tried in this session.
 The run was not taken for the release. The flow went back to the stages of f5eb202
 (run R6), and the three changes stay in commits c45fedd and 5e426c0.
 
-Not run on R7: the whole sign-off run was started by ``make signoff`` and is recorded
-below if it finished in this session; no ECO with a hold setup margin was run.
+Sign-off
+--------
+
+The whole sign-off run on R7 (stopped before the project's own scripts) read::
+
+   fail setup/func/slow_1p08V_125C: -0.009138 ns, u_input/beat_read_q/Q to u_input/token_q[14]/D
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst hold29678/A 2.538 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_stats/bin_hi_capture_q[52]/Q
+        395.2 fF (at most 300)
+   hold/func/slow_1p08V_125C: 0.016614 ns; hold/shift/fast_1p32V_m40C: 0.04466 ns
+   SIGNOFF FAIL (also: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics)
+
+The capture register ``u_stats/bin_hi_capture_q[52]`` drove several delay cells that
+the recovery removed, and its merged net, timed as an ideal wire during the ECO,
+came out at 395 fF after routing. The recovery therefore also needs a load and slew
+limit on the merged net, from the placed positions of its new loads. The checks that
+read the netlist failed as in run R6's first pass, on the ECO buffer names, which
+commit 92468d4 fixes. DRC, LVS, routing, antenna, clocks and the function checks
+passed.
+
+Not run on R7: the project's own scripts, and an ECO with a setup margin for hold
+repair and a load limit for the recovery.

@@ -18,9 +18,12 @@ R2     53246a1     final        -0.369   -2.25     -0.278    0         n/a    n/
 R3     e0e6b23     final        -3.205   -65.8     -0.126    0         n/a    n/a
 R4     b1b91b2     final        +0.014   0.0       +0.025    0         0      0.996 mm2
 R5     R4 + ECO    ECO          +0.004   0.0       +0.027    0         n/a    n/a
+R6     92468d4     final        +0.004   0.0       +0.027    0         0      0.997 mm2
+R7     5e426c0     final        -0.009   -0.009    +0.017    0         0      0.971 mm2
 =====  ==========  ===========  =======  ========  ========  ========  =====  ==========
 
 Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
 ``P2_placement_after_rtl_fixes.rst``, ``C1_clock_tree.rst``, ``G1_pin_channels.rst``, ``R1_first_route.rst``, ``R2_route_with_repair.rst``,
-``R3_fixed_outline.rst``, ``R4_closure_pass.rst``, ``R5_electrical_eco.rst``. From run R3 on, WNS and hold are sign-off's figures where a
+``R3_fixed_outline.rst``, ``R4_closure_pass.rst``, ``R5_electrical_eco.rst``, ``R6_release.rst`` (release 1.0),
+``R7_area_pass.rst``. ``signoff.csv`` holds the figures of the recorded sign-off run (R6). From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).

@@ -10,48 +10,46 @@ SG13G2 at 120 MHz.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed final database of run R4 (2137.5 x 1425 um): state macros in the
-northwest, MER and bin macros in the southeast, the PLL keep-out in the northeast corner.
+The picture is the routed final database of run R6, release 1.0 (2137.5 x 1425 um): state macros
+in the northwest, MER and bin macros in the southeast, the PLL keep-out in the northeast corner.
 
 ## Status
 
-The macro is **not signed off**. The whole `signoff` run on run R4 (RTL of e0e6b23, flow of
-b1b91b2) ended `SIGNOFF FAIL evm (not signed off): 27 passed; failed: slack, clocks; open:
-electrical, record`. Slack and clocks failed only because the pending list of that run still
-held their rows from run R1, and nothing failed under them (both rows are now removed).
-Electrical failed on 16 SRAM pins. An ECO step added to the flow since (run R5, on R4's routed
-database) clears them: electrical and slack then pass every item (setup +0.004 ns, hold
-+0.027 ns), but no whole run has been made on the result. `signoff/pending` holds the
-unrecorded run and the utilization miss of the project's floorplan check.
+Release 1.0 is run R6, built by `make signoff NUM_THREADS=8` in a clean checkout. Its sign-off run
+on commit 92468d4 ended `SIGNOFF PASS evm: 30 passed; not applicable: frozen, levels, faults,
+record`, and its figures are recorded in `runs/signoff.csv`. The macro is **not signed off**,
+because one of the project's own checks fails: the floorplan check reads 56.8% utilization against
+the specification's 54% (53% to 55% allowed), and `make signoff` therefore fails. Every other own
+script passes. The first pass of R6, on commit f5eb202, stopped on a name that the ECO gave to both
+a buffer and a net. Stages up to routing were kept from that pass, and the ECO, final stage, views
+and checks were made again on 92468d4 (record `runs/R6_release.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.014 ns (`u_input/beat_read_q` to `u_input/token_q[129]`) | R4 signoff |
-| hold, slow and fast corners | met | met: +0.054 ns slow, +0.046 ns fast; output hold +0.025 ns in shift mode | R4 signoff |
-| one-cycle loop paths | positive at both corners | worst setup +0.437 ns slow, worst hold +0.165 ns fast (table below) | R4 |
-| clock-pin slew | 150 ps at typical | pass | R4 signoff |
-| slew, capacitance | Liberty and SDC limits | R4: 12 bin-macro inputs up to 0.770 ns (0.595 allowed), 4 MER outputs up to 72.95 fF (64 allowed); R5 (ECO): pass | R4 signoff, R5 signoff (electrical, slack) |
-| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R4 signoff |
-| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R4 signoff |
-| bench, gate simulation | every run passes | 14 of 14 on RTL; gate simulation 22 of 22 | R4 signoff |
-| mutants, coverage | limits of the sign-off configuration | pass (four survivors explained in the bench) | R4 signoff |
-| equivalence, crossings, structure | | pass | R4 signoff |
-| constraints | both modes, every budget | sdc, constrained, exceptions pass | R4 signoff |
-| static IR drop | 3% per rail | 0.080% (0.95 mV) on VDD, 0.074% on VSS, fed at the TopMetal2 crossings | R4 signoff |
-| power | | 50.3 mW at typical on the workload | R4 signoff |
-| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R4 signoff |
-| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R4 |
-| utilization | 54% after tree and repair | 52.7% placed, 56.7% final (53% to 55% allowed by the check) | R4 |
-| keep-out, pin edges, layers, scan | as specified | floorplan check passes but for utilization; 8 chains of 772 and 773 flops shift | R4 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | written by `make views`; Liberty within 17 ps (slow) and 6 ps (fast) of the layout at the ports | R4 |
-| size | about 39,000 logic cells at four taps (specification, Size) | 48,644 logic cells (buffers and ties aside) and 65,211 placed cells; 103,016 mapped before buffer removal | R4 signoff |
+| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.004 ns (`u_input/beat_read_q` to `u_input/token_q[38]`) | R6 signoff, 92468d4 |
+| hold, slow and fast corners | met | met: +0.069 ns slow, +0.045 ns fast; output hold +0.027 ns in shift mode | R6 signoff, 92468d4 |
+| one-cycle loop paths | positive at both corners | worst setup +0.437 ns slow, worst hold +0.165 ns fast (table below) | R6, 92468d4 |
+| clock-pin slew | 150 ps at typical | 57.9 ps | R6 signoff, 92468d4 |
+| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.561 ns (0.595 allowed), SRAM outputs up to 55.1 fF (64 allowed) | R6 signoff, 92468d4 |
+| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R6 signoff, 92468d4 |
+| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R6 signoff, 92468d4 |
+| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R6 signoff, 92468d4 |
+| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants (four survivors explained in the bench) | R6 signoff, 92468d4 |
+| equivalence, crossings, structure | | pass | R6 signoff, 92468d4 |
+| constraints | both modes, every budget | sdc, constrained, exceptions pass | R6 signoff, 92468d4 |
+| static IR drop | 3% per rail | 0.079% (0.95 mV) on VDD, 0.074% on VSS, fed at the TopMetal2 crossings | R6 signoff, 92468d4 |
+| power | | 50.3 mW at typical on the workload | R6 signoff, 92468d4 |
+| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R6 signoff, 92468d4 |
+| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R6, 92468d4 |
+| utilization | 54% after tree and repair | **56.8%** final, 52.7% placed (53% to 55% allowed by the check); best 55.8% in R7, not taken | R6, 92468d4; R7, 5e426c0 |
+| keep-out, pin edges, layers, scan | as specified | floorplan check passes but for utilization; 8 chains of 772 and 773 flops shift 837 bits each | R6, 92468d4 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 17 ps (slow) and 6 ps (fast) of the layout at the ports | R6, 92468d4 |
+| size | about 39,000 logic cells at four taps (specification, Size) | 48,644 logic cells (buffers and ties aside) and 65,280 placed cells; 103,016 mapped before buffer removal | R6 signoff, 92468d4 |
 
-Run R4 was built by make in a checkout of commit b1b91b2 with `NUM_THREADS=8`; later commits
-change no stage input before the ECO stage, whose default now adds the R5 step. The own scripts of `make signoff` were run by hand on its database:
-four-state run, scan shift, view check and loop report pass, and the floorplan check fails on
-utilization. Figures come from the records in `runs/`.
+The flow runs at a fixed thread count, and R6 repeated the figures of runs R4 and R5 to the last
+digit. Figures come from the records in `runs/`.
 
-### Loop paths (run R4, final database, extracted parasitics)
+### Loop paths (run R6, final database, extracted parasitics)
 
 | group | setup slow ns | hold slow ns | setup fast ns | hold fast ns |
 |---|---|---|---|---|
@@ -70,12 +68,14 @@ utilization. Figures come from the records in `runs/`.
 
 ### Open
 
-- `evm:record`: no clean whole run to record. The next step is `make signoff` from a clean
-  checkout, which includes the R5 ECO step.
-- `utilization`: 56.7% against 54%. Hold repair (0.15 ns margin after the tree, and two-corner
-  sessions that over-repair paths into `ctl_clk`) added 3,420 delay cells, and every tied pin has
-  its own tie cell.
-- The MER fetch register and the bin write logic are not in the pin-channel regions; the R5 ECO
+- `utilization` (signoff/pending): 56.8% against 54%. Hold repair leaves 3,473 delay cells
+  (0.057 mm2) and every tied pin has its own tie cell (0.014 mm2). Run R7 shared the tie cells,
+  lowered the hold margin after the tree and removed surplus delay cells in the ECO, and reached
+  55.8%, but its ECO hold repair broke setup by 0.009 ns and a merged net reached 395 fF, so the
+  flow went back to R6's. The flops, logic and repair buffers alone take 0.855 mm2, so 54% also
+  needs 0.049 mm2 out of them.
+- `signoff run --release` was not run, since the utilization item is open.
+- The MER fetch register and the bin write logic are not in the pin-channel regions; the ECO
   works around the SRAM pins they drive or load.
 - Four mutants survive that no port test can tell apart (see the bench's notes).
 
