@@ -258,7 +258,10 @@ do not reach every pin. On run R2's routed database it took sign-off's slow setu
 the slow corner gets its driver one drive stronger, and every SRAM output above 90% of
 its 64 fF keeps only its nearest load and hands the others to a buffer beside the pin.
 On run R4 the bin macros' write data, address and enable and four MER outputs had
-failed sign-off's electrical check (run R5).
+failed sign-off's electrical check (run R5). The buffers and their nets take different name prefixes,
+because ``insert_buffer`` numbers each from its own counter, and in the first pass of
+run R6 a buffer and a net both came out as ``eco_load29717``, which no netlist reader
+accepts.
 
 ``eco_hold.tcl`` repairs hold with delay cells at a 0.05 ns margin, with ``scan_en`` and ``scan_mode`` released and without
 deepening a setup miss. Hold is repaired here on the extracted wires, because the SRAM
@@ -352,4 +355,5 @@ points of the IR analysis from the grid (``make power-sources``) and then runs:
 Each of them runs even when one before it failed and prints PASS or FAIL with the last
 line of its log under ``build/evm/checks/``. The target fails at the end if any of
 them failed. ``signoff/evm.toml`` names the files under ``build/evm``, so the target
-refuses any other ``BUILD_DIR``.
+refuses any other ``BUILD_DIR``. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off run,
+which then writes its figures to ``runs/signoff.csv`` (release run R6).

@@ -112,7 +112,7 @@ signoff/evm.toml --only lock,design,bench,mutants,coverage`, and the flow throug
 | `make ci` | the test command |
 | `make place` | synthesis, scan flops, floorplan, grid and placement in `build/evm/` |
 | `make views` | every stage to the final database, ECO included, and the hand-off views in `build/evm/views/` |
-| `make signoff` | `make views`, the IR feed points, `signoff run signoff/evm.toml` and the project's own scripts; fails if any fails (hours) |
+| `make signoff` | `make views`, the IR feed points, `signoff run signoff/evm.toml` and the project's own scripts; fails if any fails (hours); `SIGNOFF_FLAGS=--record` records the run's figures |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `make picture` | `runs/layout.png` from the routed final database |
 | `make pin-doc` | `doc/evm_pins.rst` from the views |
