@@ -14,8 +14,8 @@ set_case_analysis 0 [get_ports scan_en]
 # and u_state_carrier, next to the capture and write-back registers, and the rest of the loop logic south of
 # u_state_timing. Each loop path then went around the end of the macro up to four times, and the carrier phase
 # missed setup by 3.2 ns after routing (run R3). Before the tree, the cells of the one-cycle loop paths that lie
-# over the northwest macros are moved to the middle of the loop's other cells. Only the restore and write-back
-# paths, which have a whole cycle, then cross the macro.
+# over the northwest macros are mirrored below the stack (see below). Only the restore and write-back paths,
+# which have a whole cycle, then cross the macro.
 set loop_registers [get_cells {u_carrier/phase_q* u_carrier/freq_q* u_carrier/phase_ahead* u_carrier/phase_step*
   u_carrier/freq_step* u_carrier/gap_half* u_timing/mu_q* u_timing/integ_q* u_timing/step_q* u_timing/integ_free_q*
   u_timing/integ_step_q*}]
@@ -275,6 +275,210 @@ global_connect
 detailed_placement
 stamp "macro clocks and clock slew"
 
+# SCAN REORDER
+# A chain link between flops of two clock leaves carries the skew between them. In run R6 such links held 1,995
+# of the 3,473 hold delay cells, and the 1,404 links inside a leaf held none. Now that the leaves exist, each
+# chain is stitched again leaf by leaf. Its flops stay in the chain, the leaves follow the chain's old course, and
+# the first and last flops stay at the ports. A flop whose output feeds only the data input of the next flop stays
+# directly ahead of it, as at placement, so that synchronizers keep their stages together.
+proc scan_sinks {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_sinks $output]
+      }
+    } else {
+      lappend found $term
+    }
+  }
+  return $found
+}
+
+proc input_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    incr count [$term isInputSignal]
+  }
+  return $count
+}
+
+# The net of a flop's output tree with room for one more load, the output net itself where it has room
+proc scan_tap {flop x y} {
+  set queue [list [[$flop findITerm Q] getNet]]
+  set best ""
+  set best_distance 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[input_count $net] < 8} {
+      if {$net eq [[$flop findITerm Q] getNet]} {
+        return $net
+      }
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+proc link_length {flops} {
+  set length 0
+  set previous ""
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if {$previous ne ""} {
+      set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    }
+    set previous [list $x $y]
+  }
+  return $length
+}
+
+set changes_before 0
+set changes_after 0
+set length_before 0
+set length_after 0
+set full_taps 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set next {}
+    foreach term [scan_sinks $net] {
+      if {[[$term getMTerm] getName] eq "SCD" && [string match sg13g2_sdfrbp* [[[$term getInst] getMaster] getName]]} {
+        lappend next [$term getInst]
+      }
+    }
+    if {![llength $next]} break
+    if {[llength $next] > 1 || [llength $flops] > 10000} {
+      error "scan chain $chain does not continue to exactly one flop after [llength $flops] flops"
+    }
+    set flop [lindex $next 0]
+    lappend flops $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+
+  set units {}
+  set unit {}
+  set previous ""
+  foreach flop $flops {
+    if {$previous ne ""} {
+      set data [lmap term [scan_sinks [[$previous findITerm Q] getNet]] {
+        if {[[$term getMTerm] getName] eq "SCD"} continue
+        set term
+      }]
+      if {[llength $data] != 1 || [[lindex $data 0] getInst] ne $flop || [[[lindex $data 0] getMTerm] getName] ne "D"} {
+        lappend units $unit
+        set unit {}
+      }
+    }
+    lappend unit $flop
+    set previous $flop
+  }
+  lappend units $unit
+
+  # Leaves in the west half of the chain's flops climb and those in the east half come down, as the chain did
+  set xs [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set centers {}
+  foreach flop $flops {
+    dict lappend centers [[$flop findITerm CLK] getNet] [$flop getLocation]
+  }
+  set keys {}
+  dict for {leaf locations} $centers {
+    set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $locations])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $locations])}]
+    dict set keys $leaf [expr {$x < $middle ? $y : 1e12 - $y}]
+  }
+  set keyed {}
+  set index 0
+  foreach unit $units {
+    lappend keyed [list [dict get $keys [[[lindex $unit 0] findITerm CLK] getNet]] $index $unit]
+    incr index [llength $unit]
+  }
+  set order [concat [lrange $keyed 0 0] [lsort -real -index 0 [lrange $keyed 1 end-1]] [lrange $keyed end end]]
+  if {[llength $keyed] < 2} {
+    set order $keyed
+  }
+
+  set ordered {}
+  foreach entry $order {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  set index 0
+  foreach flop $flops {
+    set old_previous($flop) [expr {$index ? [lindex $flops [expr {$index - 1}]] : ""}]
+    incr index
+  }
+  set previous ""
+  foreach flop $ordered {
+    if {$previous ne "" && $old_previous($flop) ne $previous} {
+      lassign [$flop getLocation] x y
+      set tap [scan_tap $previous $x $y]
+      if {$tap eq ""} {
+        set tap [[$previous findITerm Q] getNet]
+        incr full_taps
+      }
+      set scan_input [$flop findITerm SCD]
+      $scan_input disconnect
+      $scan_input connect $tap
+    }
+    set previous $flop
+  }
+  incr changes_before [leaf_changes $flops]
+  incr changes_after [leaf_changes $ordered]
+  incr length_before [link_length $flops]
+  incr length_after [link_length $ordered]
+}
+
+# Buffers that fed only scan inputs which moved away are taken out
+set dangling 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] || [input_count $output]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    incr dangling
+  }
+}
+puts [format "clock tree: scan links between leaves %d before and %d after, link length %.0f um before and %.0f um after, %d buffers taken out, %d links on full nets" \
+  $changes_before $changes_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $dangling $full_taps]
+stamp "scan reorder"
+
 # Port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_constraints
@@ -308,10 +512,13 @@ if {[llength $chained]} {
 }
 stamp "setup repair without buffering"
 
-# Scan enable and scan mode are released, so that the shift paths get hold repair too. On run R2 an endpoint's
-# hold slack after extraction, timed one corner at a time, fell short of this stage's estimate by up to 0.18 ns
-# (slow) and 0.07 ns (fast) for nine endpoints in ten, hence the margin. Hold repair leaves paths that miss setup
-# alone.
+# Scan enable and scan mode are released, so that the shift paths get hold repair too. Hold repair leaves paths
+# that miss setup alone. On run R2 an endpoint's hold slack after extraction, timed one corner at a time, fell
+# short of this stage's estimate by up to 0.18 ns (slow) and 0.07 ns (fast). A margin of 0.15 ns covered that gap
+# but put 2,492 delay cells here in run R4, where the ECO stage then found only 15 endpoints under zero on the
+# extracted routes. The ECO stage repairs hold on the extracted wires of each corner, so this stage takes 0.05 ns
+# and leaves the rest of the gap to it: on run R4's placed database that gives 1,280 endpoints and 1,549 cells
+# instead of 2,023 and 2,492.
 #
 # With both corners loaded, ctl_clk takes the slow latency up to its gate at the fast corner too. Hold repair
 # then put up to 1.7 ns of delay cells on paths from clk into u_regs for misses that do not exist, and broke
@@ -319,7 +526,7 @@ stamp "setup repair without buffering"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.05
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
@@ -353,7 +560,8 @@ check_clock_slew 0.15
 save_checkpoint 5_cts
 
 # HOLD INTO CTL_CLK
-# Every other hold check is set aside in this session, because it cannot see setup at the slow corner
+# Every other hold check is set aside in this session, because it cannot see setup at the slow corner. The ECO
+# stage, with both corners loaded, cannot judge these paths, so they keep the full margin of 0.15 ns here.
 run_corner fast 5_cts_control {
   set ::clock_tree_built 1
   load_checkpoint 5_cts

@@ -234,6 +234,40 @@ repair_design
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 5 $tie
 }
+
+# TIE SHARING
+# Synthesis and repair give every tied pin a tie cell of its own, most of them on the reset pins of flops without a
+# reset: 1,937 cells and 0.014 mm2 in run R4. Ties that lie in the same 40 um square share one cell, up to the
+# library's fanout limit of 8 loads.
+set tie_square [expr {40 * $dbu}]
+set ties_removed 0
+foreach {master pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || [llength [[[$inst findITerm $pin] getNet] getBTerms]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares "[expr {$x / $tie_square}] [expr {$y / $tie_square}]" $inst
+  }
+  dict for {square insts} $squares {
+    for {set first 0} {$first < [llength $insts]} {incr first 8} {
+      set group [lrange $insts $first [expr {$first + 7}]]
+      set kept [[lindex $group 0] findITerm $pin]
+      set kept_net [$kept getNet]
+      foreach inst [lrange $group 1 end] {
+        set net [[$inst findITerm $pin] getNet]
+        foreach term [$net getITerms] {
+          if {[$term getInst] eq $inst} continue
+          $term disconnect
+          $term connect $kept_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ties_removed
+      }
+    }
+  }
+}
+puts "placed: $ties_removed tie cells shared"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
