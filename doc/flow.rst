@@ -122,6 +122,11 @@ moved to the region's edge. The groups
 and regions are removed at the end of placement, because later stages put hold delay
 cells on the SRAM inputs, and those must land in the channels.
 
+Synthesis and repair give every tied pin a tie cell of its own, and most of them tie
+the reset pins of flops without a reset (1,937 cells, 0.014 mm2, in run R4). After
+repair, the tie cells that lie in the same 40 um square share one cell, up to the
+fanout limit of 8. On R4's placement that leaves 424 of them.
+
 Keep-out, pins and layers
 -------------------------
 
@@ -148,6 +153,16 @@ split into eight columns of equal count, and each chain climbs the west half of 
 column and comes back down the east half, from ``scan_in[i]`` to ``scan_out[i]``. A
 flop whose output feeds only the data input of another flop is kept directly ahead of
 it, so no synchronizer stage feeds anything but its next stage.
+
+Once the clock tree exists, each chain is stitched again leaf by leaf. A link between
+flops of two clock leaves carries the skew between them, and in run R6 those links held
+1,995 of the 3,473 hold delay cells while the 1,404 links inside a leaf held none. The
+flops keep their chain. The leaves of a chain are ordered as the chain ran before, up
+the west half of its flops and down the east half, and the first and last flops stay
+next to the ports. A flop that feeds only the next flop's data input stays directly
+ahead of it, so synchronizers keep their stages together. On R6's placement this takes
+the links between leaves from 4,769 to 1,825 and the chain wire from 264 mm to 258 mm
+(half perimeter).
 
 Clock tree
 ----------
@@ -201,19 +216,21 @@ C1, and 34 in a row along one adder path on the first full RTL). Every rebuffer 
 next to another one is therefore removed again, and a second pass runs without
 buffering.
 
-Hold is repaired with a 0.15 ns margin, with ``scan_en`` and ``scan_mode`` released,
-so that the shift paths between flops are repaired too. The margin is wide because
-the estimate after the tree is optimistic on hold. In run R1 it read +0.078 ns there,
-while the routed SRAM data pins failed by 0.84 ns. Hold repair may not deepen a setup
-miss, because with that allowed it put 0.7 ns delay cells on the register read path
-of ``u_regs``.
+Hold is repaired with a 0.05 ns margin, with ``scan_en`` and ``scan_mode`` released,
+so that the shift paths between flops are repaired too. The estimate after the tree is
+optimistic on hold (in run R1 it read +0.078 ns there, while the routed SRAM data pins
+failed by 0.84 ns), and the ECO stage repairs what extraction finds. Runs R2 to R4 used
+0.15 ns, which put 2,492 delay cells here in run R4, after which the routed database
+missed hold at only 15 endpoints. On R4's placement the 0.05 ns margin gives 1,549.
+Hold repair may not deepen a setup miss, because with that allowed it put 0.7 ns delay
+cells on the register read path of ``u_regs``.
 
 The two-corner hold repair leaves out the paths from ``clk`` into ``ctl_clk``. With the
 slow gate latency at the fast corner, it put delay cells on those paths for misses that
 do not exist and broke their setup. They are repaired afterwards in a session with the
 fast corner alone, in which every other hold check is set aside, because that session
-cannot see setup at the slow corner. The routing stage leaves the same paths out of its
-own hold repair.
+cannot see setup at the slow corner. These paths keep a 0.15 ns margin, because the
+routing and ECO stages leave them out of their own hold repair.
 
 Routing
 -------
@@ -263,10 +280,26 @@ because ``insert_buffer`` numbers each from its own counter, and in the first pa
 run R6 a buffer and a net both came out as ``eco_load29717``, which no netlist reader
 accepts.
 
-``eco_hold.tcl`` repairs hold with delay cells at a 0.05 ns margin, with ``scan_en`` and ``scan_mode`` released and without
-deepening a setup miss. Hold is repaired here on the extracted wires, because the SRAM
-data pins passed on the estimates before routing and failed after extraction (runs R1
-and R2).
+``eco_hold.tcl`` first takes out delay cells that the estimates before routing made
+too many. On run R4's final database 1,990 of its 3,420 delay cells each had more hold
+slack at both corners than their own delay and 0.1 ns. The step visits the cells with
+over 0.35 ns of hold slack, most slack first, and removes one when the paths through
+it keep 0.1 ns at each corner after losing its delay at that corner. Cells that feed a
+macro or a port, or whose merged net would pass a fanout of 8 or span more than 100 um,
+stay. A merged net is timed as an ideal wire until extraction. In run R7, without the
+span limit, one capture register took over the loads of several removed cells and
+drove 395 fF after routing. A remaining delay cell with over 0.2 ns of hold slack is
+then swapped for ``sg13g2_buf_1`` (7.3 um2 instead of 16.3 um2), and swapped back unless
+its paths keep 0.1 ns of hold at each corner.
+
+The step then repairs hold with delay cells at a 0.05 ns margin, with ``scan_en`` and
+``scan_mode`` released. Each delay cell must leave 0.1 ns of setup slack on its path,
+because the repair times the new cell's output as an ideal wire. In run R7, without
+that margin, a 0.665 ns delay cell went onto a path with 0.630 ns of slack and left it
+0.009 ns short after extraction. Hold is repaired here on the
+extracted wires, because the SRAM data pins passed on the estimates before routing and
+failed after extraction (runs R1 and R2). Paths from ``clk`` into ``ctl_clk`` are left
+out, as in the routing stage.
 
 After the edits, cells that kept their master and place are locked and the new and
 resized cells are legalized. Every net whose pins, cells or places changed loses its
@@ -274,9 +307,11 @@ wires and is routed again by the incremental global route and the detailed route
 followed by at most three antenna rounds and the fill. The stage counts the cells it
 added itself, because the resizer's summary undercounts them.
 
-Note that the ECO session has both corners loaded. Its hold repair can therefore add
-delay cells from ``clk`` into ``ctl_clk`` that a one-corner session would not ask for,
-though never at the cost of setup.
+Note that the ECO session has both corners loaded, so it reads hold from ``clk`` into
+``ctl_clk`` too early at the fast corner. In run R4 its hold repair still covered those
+paths and put 568 delay cells on 657 endpoints, while the routed database, timed one
+corner at a time, missed hold at 15 endpoints, none of them into ``ctl_clk``. The
+one-corner reports after the ECO and in the final stage time those paths.
 
 Final database and views
 ------------------------

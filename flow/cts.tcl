@@ -522,12 +522,17 @@ stamp "setup repair without buffering"
 #
 # With both corners loaded, ctl_clk takes the slow latency up to its gate at the fast corner too. Hold repair
 # then put up to 1.7 ns of delay cells on paths from clk into u_regs for misses that do not exist, and broke
-# their setup. Those paths are left out here and repaired below with the fast corner alone.
+# their setup. On the paths out of u_regs it put delay cells that timing one corner at a time does not need: on
+# run R7's final database 811 of the 845 delay cells behind u_regs flops kept their own delay and 0.05 ns more
+# of hold slack at both corners. Every path that starts or ends at ctl_clk is left out here and repaired below,
+# one corner at a time.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_false_path -hold -from [get_clocks ctl_clk]
 repair_timing -hold -hold_margin 0.05
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+unset_path_exceptions -hold -from [get_clocks ctl_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 stamp "hold repair"
@@ -559,23 +564,25 @@ puts [format "clock tree: worst clock-pin slew %.3f ns at %s" $worst $where]
 check_clock_slew 0.15
 save_checkpoint 5_cts
 
-# HOLD INTO CTL_CLK
-# Every other hold check is set aside in this session, because it cannot see setup at the slow corner. The ECO
-# stage, with both corners loaded, cannot judge these paths, so they keep the full margin of 0.15 ns here.
-run_corner fast 5_cts_control {
-  set ::clock_tree_built 1
-  load_checkpoint 5_cts
-  estimate_parasitics -placement
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks ctl_clk]
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports scan_mode]
-  repair_timing -hold -hold_margin 0.15
-  detailed_placement
-  check_placement -verbose
-  save_checkpoint 5_cts
+# HOLD AT CTL_CLK
+# Paths that start or end at ctl_clk are repaired at the slow corner alone and then at the fast corner alone.
+# The fast session cannot see setup at the slow corner. The routing and ECO stages, with both corners loaded,
+# cannot judge these paths, so they keep the full margin of 0.15 ns here.
+foreach corner {slow fast} {
+  run_corner $corner 5_cts_control_$corner {
+    set ::clock_tree_built 1
+    load_checkpoint 5_cts
+    estimate_parasitics -placement
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    repair_timing -hold -hold_margin 0.15
+    detailed_placement
+    check_placement -verbose
+    save_checkpoint 5_cts
+  }
 }
-stamp "hold into ctl_clk"
+stamp "hold at ctl_clk"
 
 # Each corner is timed in a session of its own, as sign-off times it
 foreach corner {slow fast} {

@@ -24,13 +24,15 @@ global_route -end_incremental -congestion_report_file $build/6_route_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
-# Hold from clk into ctl_clk is left out, as in the clock tree stage, because with both corners loaded it is wrong
-# at the fast corner. The clock tree stage repaired it with the fast corner alone.
+# Hold on paths that start or end at ctl_clk is left out, as in the clock tree stage, because with both corners
+# loaded it is wrong. The clock tree stage repaired it one corner at a time.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_false_path -hold -from [get_clocks ctl_clk]
 repair_timing -hold -hold_margin 0.05
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+unset_path_exceptions -hold -from [get_clocks ctl_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
