@@ -33,7 +33,7 @@ so setup is repaired at the slow corner and hold at the fast one in the same ses
 The setup and hold reports from the clock tree on are made in OpenROAD sessions of one
 corner (``TIMING_CORNER``), as sign-off times it. With both corners loaded, the
 generated ``ctl_clk`` takes the slow latency up to its gate at the fast corner too, and
-such a session sees hold misses from ``clk`` into ``ctl_clk`` that do not exist.
+such a session sees hold misses on paths into and out of ``ctl_clk`` that do not exist.
 
 Repair holds every net to 0.6 ns of slew. This is a flow setting and not part of the
 SDC, and it lies well inside the library's 2.5 ns. In run R3, ``u_carrier/phase_q[15]``
@@ -203,8 +203,8 @@ left above 0.15 ns at the slow corner, which is never faster than the typical on
 
 The tree builder does not trace through the control clock gate, and the ``ctl_clk``
 registers come out early against the ``clk`` registers (mean arrivals of 2.345 and
-2.856 ns at the slow corner in run C1). Hold from ``clk`` into ``ctl_clk`` is handled
-apart from the other paths, as described below.
+2.856 ns at the slow corner in run C1). Hold on paths that start or end at ``ctl_clk``
+is handled apart from the other paths, as described below.
 
 Timing repair
 -------------
@@ -225,10 +225,14 @@ missed hold at only 15 endpoints. On R4's placement the 0.05 ns margin gives 1,5
 Hold repair may not deepen a setup miss, because with that allowed it put 0.7 ns delay
 cells on the register read path of ``u_regs``.
 
-The two-corner hold repair leaves out the paths from ``clk`` into ``ctl_clk``. With the
-slow gate latency at the fast corner, it put delay cells on those paths for misses that
-do not exist and broke their setup. They are repaired afterwards in a session with the
-fast corner alone, in which every other hold check is set aside, because that session
+The two-corner hold repair leaves out every path that starts or ends at ``ctl_clk``.
+With the slow gate latency at the fast corner, it put delay cells on the paths from
+``clk`` into ``ctl_clk`` for misses that do not exist and broke their setup. On the
+paths out of ``u_regs`` it put delay cells that are not needed: on run R7's final
+database, timed one corner at a time, 811 of the 845 delay cells behind ``u_regs``
+flops kept their own delay and 0.05 ns more of hold slack at both corners. These paths
+are repaired afterwards in a session with the slow corner alone and then in one with
+the fast corner alone, in which every other hold check is set aside. The fast session
 cannot see setup at the slow corner. These paths keep a 0.15 ns margin, because the
 routing and ECO stages leave them out of their own hold repair.
 
@@ -296,10 +300,9 @@ The step then repairs hold with delay cells at a 0.05 ns margin, with ``scan_en`
 ``scan_mode`` released. Each delay cell must leave 0.1 ns of setup slack on its path,
 because the repair times the new cell's output as an ideal wire. In run R7, without
 that margin, a 0.665 ns delay cell went onto a path with 0.630 ns of slack and left it
-0.009 ns short after extraction. Hold is repaired here on the
-extracted wires, because the SRAM data pins passed on the estimates before routing and
-failed after extraction (runs R1 and R2). Paths from ``clk`` into ``ctl_clk`` are left
-out, as in the routing stage.
+0.009 ns short after extraction. Hold is repaired here on the extracted wires, because the SRAM data pins passed on the estimates before routing and
+failed after extraction (runs R1 and R2). Paths that start or end at ``ctl_clk`` are
+left out, as in the routing stage.
 
 After the edits, cells that kept their master and place are locked and the new and
 resized cells are legalized. Every net whose pins, cells or places changed loses its
@@ -307,10 +310,10 @@ wires and is routed again by the incremental global route and the detailed route
 followed by at most three antenna rounds and the fill. The stage counts the cells it
 added itself, because the resizer's summary undercounts them.
 
-Note that the ECO session has both corners loaded, so it reads hold from ``clk`` into
-``ctl_clk`` too early at the fast corner. In run R4 its hold repair still covered those
-paths and put 568 delay cells on 657 endpoints, while the routed database, timed one
-corner at a time, missed hold at 15 endpoints, none of them into ``ctl_clk``. The
+Note that the ECO session has both corners loaded, so it misjudges hold on paths into
+and out of ``ctl_clk``. In run R4 its hold repair still covered the paths into
+``ctl_clk`` and put 568 delay cells on 657 endpoints, while the routed database, timed
+one corner at a time, missed hold at 15 endpoints, none of them into ``ctl_clk``. The
 one-corner reports after the ECO and in the final stage time those paths.
 
 Final database and views
