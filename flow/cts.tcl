@@ -129,6 +129,113 @@ foreach buffer [get_cells clkbuf*] {
 }
 puts "clock tree: $split buffers split roots above the fanout limit"
 
+# LEAF MERGE
+# The tree builder does not cluster the sinks of a gated net. It halves the net's region until a part holds fewer
+# than 8 sinks, so a leaf there drives 4 sinks or fewer: in run R9 the 88 gated nets held 3,085 sinks on 809
+# buffers, where the register tree held 3,185 on 703. Two leaves on the same parent net whose flops number 8 at
+# most and lie within 120 um (half perimeter) become one, which sits at the centre of its flops. Both keep the
+# parent, so the path from the root to every flop keeps its number of buffers. The dummy loads of the two go,
+# since they balanced loads that have changed.
+set leaf_span [expr {120 * [$block getDbUnitsPerMicron]}]
+proc leaf_loads {buffer} {
+  set output [$buffer findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  set sinks {}
+  set dummies {}
+  foreach term [[$output getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend sinks $term
+    } else {
+      return ""
+    }
+  }
+  if {![llength $sinks]} {
+    return ""
+  }
+  return [list $sinks $dummies]
+}
+
+proc terms_span {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set parents {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set loads [leaf_loads $inst]
+  if {$loads eq ""} continue
+  dict lappend parents [[$inst findITerm A] getNet] [list $inst {*}$loads]
+}
+set merged 0
+set dummies_removed 0
+dict for {parent leaves} $parents {
+  while {1} {
+    set best ""
+    for {set i 0} {$i < [llength $leaves]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $leaves]} {incr j} {
+        set sinks [concat [lindex $leaves $i 1] [lindex $leaves $j 1]]
+        if {[llength $sinks] > 8} continue
+        set span [terms_span $sinks]
+        if {$span > $leaf_span} continue
+        if {$best eq "" || $span < [lindex $best 2]} {
+          set best [list $i $j $span]
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best i j
+    lassign [lindex $leaves $i] kept kept_sinks kept_dummies
+    lassign [lindex $leaves $j] gone gone_sinks gone_dummies
+    set kept_net [[$kept findITerm X] getNet]
+    set gone_net [[$gone findITerm X] getNet]
+    foreach term $gone_sinks {
+      $term disconnect
+      $term connect $kept_net
+    }
+    foreach dummy [concat $kept_dummies $gone_dummies] {
+      foreach term [$dummy getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term isInputSignal]} continue
+        $term disconnect
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $dummy
+      incr dummies_removed
+    }
+    odb::dbInst_destroy $gone
+    odb::dbNet_destroy $gone_net
+    set sinks [concat $kept_sinks $gone_sinks]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $sinks {
+      lassign [$term getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $kept setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+    $kept setPlacementStatus PLACED
+    set leaves [lreplace $leaves $j $j]
+    lset leaves $i [list $kept $sinks {}]
+    incr merged
+  }
+}
+puts "clock tree: $merged leaves merged into their siblings, $dummies_removed dummy loads removed"
+
 # MACRO CLOCKS
 # Only leaves that trace back through buffers to the clock port qualify, never those behind a clock gate
 proc ungated {buffer} {
