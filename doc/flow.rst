@@ -180,16 +180,42 @@ Clusters hold at most 8 sinks, since the library limits every net to a fanout of
 The tree builder also gives some gated roots 16 branches. Those loads are split by
 position into groups of at most 8, each behind a buffer of its own.
 
+The sinks of a gated net are not clustered either. The builder halves the net's region
+until a part holds fewer than 8 sinks, so its leaves drive 4 sinks or fewer: after the
+tree of run R9 the 88 gated nets held 3,085 sinks on 809 buffers, and the register
+tree 3,185 sinks on 703. Two leaves on the same parent net whose flops number 8 at most
+and lie within 120 um (half perimeter) are therefore merged, and the merged leaf sits
+at the centre of its flops. Every flop keeps the number of buffers between it and the
+root. The dummy loads of merged leaves are removed, since the loads they balanced have
+changed. On R9's placement (trial E10 of run C2) 94 leaves and 56 dummy loads went,
+3,361 um2, and the scan links between leaves fell from 1,825 to 1,698.
+
 The tree builder would give the SRAMs a tree of their own, far off the registers that
 capture their outputs. Their clock pins are therefore taken off before the tree is
-built, and afterwards each SRAM gets a buffer of its own beside its clock pin. A state
-macro's buffer is fed from the net that feeds the nearest ungated leaf buffer, so that
-the macro sees one buffer and a short wire like the registers of that leaf. Hanging the
-SRAM pin directly on a leaf net put up to 260 um of wire behind a leaf buffer and
-clocked the SRAMs 0.7 ns after their input registers, which cost hold at their data
-pins. A bin macro's buffer is fed one level higher, which clocks the bins ahead of their
-capture registers for the 512-word reads (specification, Timing budget). Run C1 still
-had the bins on the register leaves.
+built, and afterwards each SRAM gets a buffer of its own beside its clock pin. Hanging
+the SRAM pin directly on a leaf net put up to 260 um of wire behind a leaf buffer and
+clocked the SRAMs 0.7 ns after their input registers (run C1). From run R4 to run R9 a
+state macro's buffer was fed from the net that feeds the nearest ungated leaf buffer,
+and a bin macro's one level higher. The macros then took their clock about as late as
+the registers that write them, while their data inputs need about 1 ns of hold at the
+slow corner (0.99 ns for ``A_DIN`` in the 64-word view). In run R9, 599 of the 1,263
+delay cells of the tree stage stood on SRAM inputs, and on the global routes 213 SRAM
+inputs missed hold again by up to 0.30 ns. Each SRAM buffer is now fed from the nearest
+net of the ungated register tree whose clock arrives 0.9 to 1.2 ns (slow corner,
+placement estimate) before the median clock arrival at the flops. The writes give up
+that much of their slack (6.3 ns at the state macros and 4.5 ns at the bins in R9) and
+the reads gain it, which the 512-word reads need (specification, Timing budget). On
+R9's placement (trial E12 of run C2) the tree stage put in 738 delay cells instead of
+1,208, 187 of them on SRAM inputs, and the global routes left 73 hold endpoints to
+repair instead of 286, none of them at an SRAM.
+
+The tree builder puts the root buffer of a gated net at the centre of its sinks,
+wherever the clock gate stands. In run R9 the gate of ``u_stats/fetch_data_clk``
+drove 308 um of wire to its root buffer with its single drive strength; on the global
+routes its delay grew from 0.15 to 0.34 ns at the fast corner, and 54 inputs of the
+net's flops missed hold by up to 0.62 ns after the tree stage had repaired them. A root
+buffer more than 50 um from its gate that drives only buffers is therefore moved
+beside the gate, and the buffer drives the wire.
 
 The tree builder does not cluster the sinks of the smaller gated nets and can leave
 eight sinks spread over several hundred micrometres behind one buffer. Sign-off limits

@@ -129,6 +129,39 @@ foreach buffer [get_cells clkbuf*] {
 }
 puts "clock tree: $split buffers split roots above the fanout limit"
 
+# GATE ROOTS
+# The tree builder puts the root buffer of a gated net at the centre of its sinks, wherever the clock gate lies.
+# In run R9 the gate of u_stats/fetch_data_clk drove 308 um of wire to its root buffer. Its delay at the fast
+# corner grew from 0.15 to 0.34 ns between the placement estimate and the global routes, and that of the root
+# buffer from 0.12 to 0.27 ns, so 21 scan inputs of the net missed hold by up to 0.62 ns after the tree stage had
+# repaired them. A root buffer more than 50 um from its gate, which drives buffers alone, is moved beside the gate,
+# and the wire is then driven by the buffer.
+set gate_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+set roots_moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+  set only_buffers 1
+  foreach term [[[$root findITerm X] getNet] getITerms] {
+    if {[$term isInputSignal] && ![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      set only_buffers 0
+    }
+  }
+  set box [$net getTermBBox]
+  if {!$only_buffers || [$box dx] + [$box dy] <= $gate_reach} continue
+  lassign [$gate getLocation] x y
+  $root setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $root setPlacementStatus PLACED
+  puts [format "clock tree: %s moved %.0f um to its gate" [$root getName] [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]]
+  incr roots_moved
+}
+puts "clock tree: $roots_moved gated root buffers moved to their gates"
+
 # LEAF MERGE
 # The tree builder does not cluster the sinks of a gated net. It halves the net's region until a part holds fewer
 # than 8 sinks, so a leaf there drives 4 sinks or fewer: in run R9 the 88 gated nets held 3,085 sinks on 809
@@ -253,37 +286,57 @@ proc ungated {buffer} {
   return 0
 }
 
-# Each macro gets a buffer beside its clock pin. A state macro's buffer hangs on the net that feeds the nearest
-# ungated leaf buffer, so the macro sees one buffer and a short wire like the registers of that leaf. A bin
-# macro's buffer hangs one level higher, which clocks the bins ahead of their capture registers for the 6.8 ns
-# reads. Their writes have about 4 ns to spare.
-set feeds {state {} bins {}}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf* [$inst getName]] || ![ungated $inst]} continue
-  set parent [[$inst findITerm A] getNet]
-  dict lappend feeds state [list $parent [$inst getLocation]]
-  set driver [$parent getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict lappend feeds bins [list [[[$driver getInst] findITerm A] getNet] [[$driver getInst] getLocation]]
+# Each macro gets a buffer beside its clock pin, fed from a net of the register tree whose clock arrives about
+# 0.9 ns (slow corner, placement estimate) before the median clock arrival at the flops. Run C1 hung the macros on the
+# leaves, and runs R4 to R9 hung a state macro's buffer on the parent of that leaf and a bin macro's one level
+# higher. The macros then took their clock as late as the registers that write them, and their data inputs hold
+# for about 1 ns at the slow corner: in run R9, 599 of the 1,263 delay cells of the tree stage stood on SRAM
+# inputs, and after the global routes 213 SRAM inputs missed hold again (u_state_eq_a A_DIN[29] by 0.30 ns with
+# two delay cells). The writes of run R9 had 4.5 ns (bins) and 6.3 ns (state) to spare, and the reads gain what
+# the writes lose, which the 512-word reads need (specification, Timing budget). Of the nets whose arrival lies
+# between 0.9 and 1.2 ns ahead, the one whose driver is nearest is taken.
+set macro_early 0.9
+set macro_window 0.3
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+proc ungated_buffer {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst findITerm X] getNet] eq "NULL"} {
+    return 0
   }
+  if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+    return 0
+  }
+  return [ungated $inst]
 }
+set taps {}
+foreach inst [$block getInsts] {
+  if {![ungated_buffer $inst]} continue
+  lappend taps [list [[$inst findITerm X] getNet] [$inst getLocation] [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+}
+set flop_arrivals {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] {
+  lappend flop_arrivals [get_property [get_pins [get_full_name $flop]/CLK] arrival_max_rise]
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set median_arrival [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+set latest [expr {$median_arrival - $macro_early}]
 
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set dbu [$block getDbUnitsPerMicron]
 foreach pin $macro_clocks {
   set macro [$pin getInst]
-  set kind [expr {[[$macro getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? "bins" : "state"}]
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach feed [dict get $feeds $kind] {
-    lassign $feed net location
-    if {[llength [$net getITerms]] > 8} continue
+  foreach feed $taps {
+    lassign $feed net location arrival
+    if {[llength [$net getITerms]] > 8 || $arrival > $latest || $arrival < $latest - $macro_window} continue
     lassign $location feed_x feed_y
     set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
@@ -299,7 +352,8 @@ foreach pin $macro_clocks {
   [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $clock_net
   $pin connect $clock_net
-  puts [format "clock tree: %s fed from %s, %.0f um away" [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "clock tree: %s fed from %s (clock %.3f ns, flops %.3f ns), %.0f um away" [$macro getName] [$best getName] \
+    $best_arrival $median_arrival [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 
