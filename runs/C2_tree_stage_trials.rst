@@ -65,7 +65,7 @@ E11         as E10, and a gated net's root buffer more than 50    two root buffe
             um from its clock gate moved beside the gate           after the tree, 1,208 delay cells; on the global routes
                                                                    286 hold endpoints (R9's tree: 346), worst -0.450 ns
                                                                    (R9: -0.622 ns), none at ``u_stats/fetch_data_q``
-                                                                   (R9: 54). Taken in commit 2d0c0fe.
+                                                                   (R9: 54). Taken in commit 03e77e0.
 E12         as E11, and each SRAM clock buffer fed from the        taps 1.39 to 1.44 ns against a median flop arrival of
             nearest register-tree net whose clock arrives 0.9 to   2.431 ns, 205 to 622 um from the macros; read slack
             1.2 ns before the median flop arrival                  state 2.06 to 2.71 ns (R9: 1.25 to 2.70), bins 2.03 ns
@@ -74,7 +74,7 @@ E12         as E11, and each SRAM clock buffer fed from the        taps 1.39 to 
                                                                    929,269 um2 after the tree (R9: 940,921), setup +0.039
                                                                    ns, hold +0.056 ns slow and +0.048 ns fast; on the
                                                                    global routes 73 hold endpoints, worst -0.160 ns, none
-                                                                   at an SRAM (R9's tree: 213). Taken in commit 2d0c0fe.
+                                                                   at an SRAM (R9's tree: 213). Taken in commit 03e77e0.
 E7          net slew limit 1.0 ns at placement (run P3)            through the tree: setup -0.407 ns, 2,742 delay cells,
                                                                    961,064 um2. Not taken.
 ==========  =====================================================  ========================================================
