@@ -580,11 +580,11 @@ The first full pass (runs R1 and R2) ran on the outline that the flow sized befo
 the tree (2205 x 1470 um, 50.8% after the tree). From run R3 on, the flow takes the
 fixed height of 1425 um, which is also a sign-off goal (die area at most
 3,046,000 um2). Run R6 (release 1.0) measured 52.7% after placement and 56.8%
-on the final database, 0.997 mm2 of standard cells. The tree, repair and hold
-cells added 0.110 mm2, of which hold delay cells are 0.057 mm2, so the target of
-54% is missed by 2.8 points. Run R7 reached 55.8% with shared tie cells and fewer
-hold cells, but missed setup (runs/). Flops, logic and their repair buffers alone
-take 0.855 mm2, so 54% also needs 0.049 mm2 out of them. The state macros
+on the final database, 0.997 mm2 of standard cells, 0.057 mm2 of them hold delay
+cells. Run R11 measured 52.3% after placement and 54.6% on the final database, with
+0.938 mm2 of standard cells, of which hold delay cells are 0.011 mm2 (runs/): the
+tie cells are shared, and the SRAMs take their clock about 1 ns ahead of the registers
+that write them, so that their data inputs need few delay cells for hold. The state macros
 stand in the northwest beside the equalizer, and the MER and bin macros stand in
 the southeast under the keep-out, each facing its capture registers. Stream in is
 on the west edge, AXI4-Lite, ``ctl_phase``, ``ctl_rst_n`` and scan on the south

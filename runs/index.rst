@@ -20,10 +20,17 @@ R4     b1b91b2     final        +0.014   0.0       +0.025    0         0      0.
 R5     R4 + ECO    ECO          +0.004   0.0       +0.027    0         n/a    n/a
 R6     92468d4     final        +0.004   0.0       +0.027    0         0      0.997 mm2
 R7     5e426c0     final        -0.009   -0.009    +0.017    0         0      0.971 mm2
+C2     several     clock tree   n/a      n/a       n/a       n/a       n/a    trials
+R8     436fbae     clock tree   +0.043   0.0       +0.046    n/a       n/a    0.942 mm2
+R9     a26eb89     final        +0.101   0.0       -0.480    0         0      0.955 mm2
+R10    eb99e0f     clock tree   +0.052   0.0       +0.051    n/a       n/a    0.938 mm2
+R11    03e77e0     final        +0.153   0.0       +0.015    0         0      0.938 mm2
 =====  ==========  ===========  =======  ========  ========  ========  =====  ==========
 
 Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
 ``P2_placement_after_rtl_fixes.rst``, ``C1_clock_tree.rst``, ``G1_pin_channels.rst``, ``R1_first_route.rst``, ``R2_route_with_repair.rst``,
 ``R3_fixed_outline.rst``, ``R4_closure_pass.rst``, ``R5_electrical_eco.rst``, ``R6_release.rst`` (release 1.0),
-``R7_area_pass.rst``. ``signoff.csv`` holds the figures of the recorded sign-off run (R6). From run R3 on, WNS and hold are sign-off's figures where a
+``R7_area_pass.rst``, ``P3_placement_buffers.rst``, ``C2_tree_stage_trials.rst``, ``R8_scan_reorder.rst``,
+``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (signed off).
+``signoff.csv`` holds the figures of the recorded sign-off run (R11). From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).
