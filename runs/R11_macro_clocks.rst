@@ -102,6 +102,21 @@ in shift mode ``u_regs/rdata_q[16]`` to ``s_axil_rdata[16]`` (+0.0146 ns); power
 at typical on the workload; static drop 0.090% on VDD and 0.082% on VSS; DRC 0 of 862
 rules; LVS, routing, antennas, electrical (19 of 19) and clocks (13 of 13) pass.
 
+Release run
+-----------
+
+``signoff run signoff/evm.toml --release -j 14 --out build/signoff/release`` was run in a
+checkout of commit 29cb294, which adds to 03e77e0 this run's ``runs/signoff.csv``, its
+layout picture, the records and an empty ``signoff/pending``, with R11's build folder.
+It took 26 minutes and read::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults
+
+The goals include the die area of at most 3,046,000 um2 (the outline is 3,045,937.5 um2).
+Run R11 is release 1.1.
+
 Weaknesses
 ----------
 

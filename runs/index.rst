@@ -31,6 +31,6 @@ Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
 ``P2_placement_after_rtl_fixes.rst``, ``C1_clock_tree.rst``, ``G1_pin_channels.rst``, ``R1_first_route.rst``, ``R2_route_with_repair.rst``,
 ``R3_fixed_outline.rst``, ``R4_closure_pass.rst``, ``R5_electrical_eco.rst``, ``R6_release.rst`` (release 1.0),
 ``R7_area_pass.rst``, ``P3_placement_buffers.rst``, ``C2_tree_stage_trials.rst``, ``R8_scan_reorder.rst``,
-``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (signed off).
+``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (release 1.1, signed off).
 ``signoff.csv`` holds the figures of the recorded sign-off run (R11). From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).

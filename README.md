@@ -10,71 +10,83 @@ SG13G2 at 120 MHz.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed final database of run R6, release 1.0 (2137.5 x 1425 um): state macros
-in the northwest, MER and bin macros in the southeast, the PLL keep-out in the northeast corner.
+The picture is the routed final database of run R11 (2137.5 x 1425 um): state macros in the
+northwest, MER and bin macros in the southeast, the PLL keep-out in the northeast corner.
 
 ## Status
 
-Release 1.0 is run R6, built by `make signoff NUM_THREADS=8` in a clean checkout. Its sign-off run
-on commit 92468d4 ended `SIGNOFF PASS evm: 30 passed; not applicable: frozen, levels, faults,
-record`, and its figures are recorded in `runs/signoff.csv`. The macro is **not signed off**,
-because one of the project's own checks fails: the floorplan check reads 56.8% utilization against
-the specification's 54% (53% to 55% allowed), and `make signoff` therefore fails. Every other own
-script passes. The first pass of R6, on commit f5eb202, stopped on a name that the ECO gave to both
-a buffer and a net. Stages up to routing were kept from that pass, and the ECO, final stage, views
-and checks were made again on 92468d4 (record `runs/R6_release.rst`).
+Run R11 is **signed off**. `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 03e77e0
+ended `SIGNOFF PASS evm: 30 passed; not applicable: frozen, levels, faults, record`, and every
+script of the project passed with it: the four-state Icarus run, the shift through all eight chains
+on the final netlist, the floorplan and utilization check (54.6%), the loop report at both corners
+and the views check at both corners. Its figures are recorded in `runs/signoff.csv`, and
+`signoff/pending` is empty. The build folder was seeded with the synthesis-to-placement stages of
+run R9, whose inputs have the same hashes and which were made at the same thread count; everything
+from the clock tree on was built in the run (record `runs/R11_macro_clocks.rst`). The release run
+(`signoff run --release`) passed (below the table).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.004 ns (`u_input/beat_read_q` to `u_input/token_q[38]`) | R6 signoff, 92468d4 |
-| hold, slow and fast corners | met | met: +0.069 ns slow, +0.045 ns fast; output hold +0.027 ns in shift mode | R6 signoff, 92468d4 |
-| one-cycle loop paths | positive at both corners | worst setup +0.437 ns slow, worst hold +0.165 ns fast (table below) | R6, 92468d4 |
-| clock-pin slew | 150 ps at typical | 57.9 ps | R6 signoff, 92468d4 |
-| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.561 ns (0.595 allowed), SRAM outputs up to 55.1 fF (64 allowed) | R6 signoff, 92468d4 |
-| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R6 signoff, 92468d4 |
-| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R6 signoff, 92468d4 |
-| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R6 signoff, 92468d4 |
-| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants (four survivors explained in the bench) | R6 signoff, 92468d4 |
-| equivalence, crossings, structure | | pass | R6 signoff, 92468d4 |
-| constraints | both modes, every budget | sdc, constrained, exceptions pass | R6 signoff, 92468d4 |
-| static IR drop | 3% per rail | 0.079% (0.95 mV) on VDD, 0.074% on VSS, fed at the TopMetal2 crossings | R6 signoff, 92468d4 |
-| power | | 50.3 mW at typical on the workload | R6 signoff, 92468d4 |
-| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R6 signoff, 92468d4 |
-| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R6, 92468d4 |
-| utilization | 54% after tree and repair | **56.8%** final, 52.7% placed (53% to 55% allowed by the check); best 55.8% in R7, not taken | R6, 92468d4; R7, 5e426c0 |
-| keep-out, pin edges, layers, scan | as specified | floorplan check passes but for utilization; 8 chains of 772 and 773 flops shift 837 bits each | R6, 92468d4 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 17 ps (slow) and 6 ps (fast) of the layout at the ports | R6, 92468d4 |
-| size | about 39,000 logic cells at four taps (specification, Size) | 48,644 logic cells (buffers and ties aside) and 65,280 placed cells; 103,016 mapped before buffer removal | R6 signoff, 92468d4 |
+| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.153 ns (`u_stats/bin_hi_capture_q[33]` to `u_stats/write_hi_q[59]`) | R11 signoff, 03e77e0 |
+| hold, slow and fast corners | met | met: +0.177 ns slow, +0.039 ns fast; output hold +0.015 ns in shift mode (`s_axil_rdata[16]`, fast) | R11 signoff, 03e77e0 |
+| one-cycle loop paths | positive at both corners | worst setup +0.467 ns slow, worst hold +0.142 ns fast (table below) | R11, 03e77e0 |
+| clock-pin slew | 150 ps at typical | 58.3 ps | R11 signoff, 03e77e0 |
+| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.555 ns (0.595 allowed), SRAM outputs up to 53.0 fF (64 allowed) | R11 signoff, 03e77e0 |
+| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R11 signoff, 03e77e0 |
+| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R11 signoff, 03e77e0 |
+| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R11 signoff, 03e77e0 |
+| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants (four survivors explained in the bench) | R11 signoff, 03e77e0 |
+| equivalence, crossings, structure | | pass | R11 signoff, 03e77e0 |
+| constraints | both modes, every budget | sdc, constrained, exceptions pass | R11 signoff, 03e77e0 |
+| static IR drop | 3% per rail | 0.090% (1.09 mV) on VDD, 0.082% on VSS, fed at the TopMetal2 crossings | R11 signoff, 03e77e0 |
+| power | | 49.8 mW at typical on the workload | R11 signoff, 03e77e0 |
+| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R11 signoff, 03e77e0 |
+| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R11, 03e77e0 |
+| utilization | 54% after tree and repair | 54.6% final (53% to 55% allowed by the check), 52.3% placed; 0.938 mm2 of cells, 647 hold delay cells | R11, 03e77e0 |
+| keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R11, 03e77e0 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 17 ps (slow) and 6 ps (fast) of the layout at the ports | R11, 03e77e0 |
+| size | about 39,000 logic cells at four taps (specification, Size) | 48,644 logic cells (buffers and ties aside) and 60,872 placed cells; 103,016 mapped before buffer removal | R11 signoff, 03e77e0 |
 
-The flow runs at a fixed thread count, and R6 repeated the figures of runs R4 and R5 to the last
-digit. Figures come from the records in `runs/`.
+The flow runs at a fixed thread count: the clock tree stage of R11 repeated trial E12 to the last
+digit, and the flow's one-corner figures after the ECO agree with sign-off's to the picosecond
+(record R11). Figures come from the records in `runs/`.
 
-### Loop paths (run R6, final database, extracted parasitics)
+### Loop paths (run R11, final database, extracted parasitics)
 
 | group | setup slow ns | hold slow ns | setup fast ns | hold fast ns |
 |---|---|---|---|---|
-| carrier phase | 0.437 | 0.557 | 5.113 | 0.189 |
-| carrier frequency | 0.527 | 0.600 | 5.117 | 0.234 |
-| carrier phase shift | 0.984 | 0.713 | 5.328 | 0.257 |
-| carrier frequency shift | 1.003 | 0.757 | 5.321 | 0.273 |
-| carrier restored | 5.695 | 0.557 | 7.171 | 0.189 |
-| carrier forwarded | 0.478 | 0.879 | 5.117 | 0.312 |
-| carrier updated | 0.771 | 0.967 | 5.210 | 0.353 |
-| timing integrator | 2.488 | 0.609 | 5.956 | 0.219 |
-| timing NCO | 1.841 | 0.498 | 5.633 | 0.165 |
-| timing restored | 4.667 | 0.498 | 6.808 | 0.165 |
-| timing forwarded | 1.841 | 0.764 | 5.633 | 0.275 |
-| timing updated | 1.928 | 0.609 | 5.667 | 0.219 |
+| carrier phase | 0.467 | 0.607 | 5.112 | 0.190 |
+| carrier frequency | 0.533 | 0.687 | 5.113 | 0.274 |
+| carrier phase shift | 1.142 | 0.694 | 5.383 | 0.252 |
+| carrier frequency shift | 1.051 | 0.767 | 5.344 | 0.275 |
+| carrier restored | 5.772 | 0.607 | 7.225 | 0.190 |
+| carrier forwarded | 0.533 | 0.870 | 5.113 | 0.309 |
+| carrier updated | 0.768 | 0.987 | 5.204 | 0.364 |
+| timing integrator | 2.498 | 0.620 | 5.958 | 0.225 |
+| timing NCO | 1.808 | 0.447 | 5.627 | 0.142 |
+| timing restored | 4.840 | 0.447 | 6.905 | 0.142 |
+| timing forwarded | 1.808 | 0.780 | 5.627 | 0.280 |
+| timing updated | 1.904 | 0.620 | 5.660 | 0.225 |
+
+### Release run
+
+`signoff run signoff/evm.toml --release -j 14` on commit 29cb294 (run R11's commit 03e77e0 with
+its recorded figures, the layout picture and the emptied pending list), on R11's build folder, ended
+`SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults`, with the recorded figures
+compared (`record`, 17 of 17) and the goal on the die area met. This is release 1.1.
 
 ### Open
 
-- `utilization` (signoff/pending): 56.8% against 54%. Hold repair leaves 3,473 delay cells
-  (0.057 mm2) and every tied pin has its own tie cell (0.014 mm2). Run R7 shared the tie cells,
-  lowered the hold margin after the tree and removed surplus delay cells in the ECO, and reached
-  55.8%, but its ECO hold repair broke setup by 0.009 ns and a merged net reached 395 fF, so the
-  flow went back to R6's. The flops, logic and repair buffers alone take 0.855 mm2, so 54% also
-  needs 0.049 mm2 out of them.
-- `signoff run --release` was not run, since the utilization item is open.
+- Nothing is listed in `signoff/pending`.
+- Hold on paths that start or end at `ctl_clk` is repaired only in the clock tree stage, one corner
+  at a time with 0.15 ns of margin on the placement estimate; the routing stage and the ECO leave
+  those paths out. In run R11 the smallest such slack is the output hold of `s_axil_rdata[16]` in
+  shift mode, +0.015 ns at the fast corner. In run R9 scan links from `ctl_clk` flops missed hold
+  by 0.48 ns after routing (record R9).
+- The four northwest state macros take their clock buffers from one net of the delay chain, up to
+  622 um from its driver; the slew at those buffer inputs is 0.41 ns at typical (0.06 ns at the
+  SRAM clock pins). A repeater near the stack would make the macro clock less sensitive to that
+  wire.
 - The MER fetch register and the bin write logic are not in the pin-channel regions; the ECO
   works around the SRAM pins they drive or load.
 - Four mutants survive that no port test can tell apart (see the bench's notes).
