@@ -7,8 +7,8 @@ leaves every path that starts or ends at ``ctl_clk`` out of the two-corner hold
 repairs and repairs them in the tree stage one corner at a time, and the ECO turns
 delay cells with hold to spare into buffers.
 
-The ``make`` process was stopped by mistake while the routing stage ran. The routing
-stage's own process ran to its end and wrote its database, and ``make signoff`` was
+The ``make`` process and its shell were stopped while the routing stage ran. The
+routing stage's own process ran to its end and wrote its database, and ``make signoff`` was
 then started again in the same checkout; it took the routed database as up to date and
 went on from the ECO. The run was stopped in the sign-off run, once the final
 database had shown the hold misses below, so no sign-off figures exist for it.
