@@ -12,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 FLOW_DIR := flow
 ECO_SCRIPTS ?= $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco_hold.tcl
+ECO_ROUNDS ?= slow:func fast:func slow:shift fast:shift
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 export NUM_THREADS BUILD_DIR DIE_HEIGHT FUNC_SDC SHIFT_SDC FLOW_HOME PDK_ROOT FLOW_DIR RTL_FILES ECO_SCRIPTS
@@ -53,9 +54,9 @@ $(BUILD_DIR)/4_place.inputs: $(BUILD_DIR)/3_pdn.odb FORCE
 $(BUILD_DIR)/5_cts.inputs: $(BUILD_DIR)/4_place.odb FORCE
 	$(call record_inputs,$< $(COMMON) $(FLOW_DIR)/cts.tcl)
 $(BUILD_DIR)/6_route.inputs: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call record_inputs,$< $(COMMON) $(FLOW_DIR)/route.tcl)
+	$(call record_inputs,$< $(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_detail.tcl)
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/6_route.odb FORCE
-	$(call record_inputs,$< $(COMMON) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_timing.tcl $(ECO_SCRIPTS),ECO_SCRIPTS=$(ECO_SCRIPTS))
+	$(call record_inputs,$< $(COMMON) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_control.tcl $(ECO_SCRIPTS),ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_ROUNDS=$(ECO_ROUNDS))
 $(BUILD_DIR)/8_final.inputs: $(BUILD_DIR)/7_eco.odb FORCE
 	$(call record_inputs,$< $(COMMON) $(FLOW_DIR)/final.tcl)
 $(BUILD_DIR)/views.inputs: $(BUILD_DIR)/8_final.odb FORCE
@@ -67,6 +68,12 @@ define run_stage
 	$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 	@grep -E '^(synthesized|placed|clock tree|routed|eco|final|scan chains|views|pin list)' $(2) || true
 endef
+
+# Global routes and their repair, then the detailed route from a session of its own, since a session holds one database
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.inputs
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/route.tcl,$(BUILD_DIR)/6_route.log)
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/route_detail.tcl,$(BUILD_DIR)/6_route_detail.log)
+	@test -f $@
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	$(call run_stage,yosys -c $(FLOW_DIR)/synth.tcl,$(BUILD_DIR)/1_synth.log)
@@ -86,11 +93,24 @@ define eco_timing
 	done; done
 endef
 
+# Control rounds, one corner and mode a session, each on the parasitics extracted after the round before
+define eco_control
+	@for round in $(ECO_ROUNDS); do corner=$${round%:*}; mode=$${round#*:}; \
+	  log=$(BUILD_DIR)/7_eco_control_$${mode}_$$corner.log; \
+	  TIMING_CORNER=$$corner ECO_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/eco.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  grep '^eco' $$log; \
+	  if grep -q '^eco: control round .* saved' $$log; then \
+	    ECO_STAGE=7_eco $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(BUILD_DIR)/7_eco_extract.log 2>&1 || { tail -n 30 $(BUILD_DIR)/7_eco_extract.log; exit 1; }; \
+	  fi; \
+	done
+endef
+
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
 	$(call run_stage,ECO_STAGE=6_route $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl,$(BUILD_DIR)/6_route_extract.log)
 	$(call eco_timing,6_route)
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco.tcl,$(BUILD_DIR)/7_eco.log)
 	$(call run_stage,ECO_STAGE=7_eco $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl,$(BUILD_DIR)/7_eco_extract.log)
+	$(call eco_control)
 	$(call eco_timing,7_eco)
 	@test -f $@
 

@@ -41,11 +41,17 @@ foreach master $macro_masters {
   }
 }
 
+# Hold repair on the global routes and in the ECO keeps this margin at each corner
+set eco_hold_margin 0.05
+
 # Any warning while reading the SDC is taken as an error, so that a constraint which matches nothing stops the flow
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FUNC_SDC)
+  }
   # Clock gates come from the RTL alone, and decaps would only take area
   set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_antennanp}]
-  tee -variable messages -quiet [list read_sdc $::env(FUNC_SDC)]
+  tee -variable messages -quiet [list read_sdc $sdc]
   puts -nonewline $messages
   if {[regexp {\[(WARNING|ERROR) STA-} $messages]} {
     error "constraints do not apply cleanly to the design"
@@ -85,22 +91,32 @@ proc clock_nets {} {
   return $nets
 }
 
-# The clock pins are the loads of the clock nets other than the tree's own buffers
-proc clock_pins {net} {
-  set pins {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
+# The clock pins are the loads of the clock nets on registers, clock gates and macros. The inputs of the tree's own
+# buffers and the antenna diodes on its wires are the tree's pins.
+proc tree_pin {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  return [expr {[string match sg13g2_buf_* $master] || $master eq "sg13g2_antennanp"}]
 }
 
-proc worst_clock_slew {} {
+proc clock_pins {net} {
+  lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[tree_pin $pin]} continue
+    set pin
+  }
+}
+
+proc tree_pins {net} {
+  lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![tree_pin $pin]} continue
+    set pin
+  }
+}
+
+proc worst_clock_slew {{kind clock}} {
   set worst 0
   set where ""
   foreach net [clock_nets] {
-    foreach pin [clock_pins $net] {
+    foreach pin [${kind}_pins $net] {
       set slew [get_property $pin slew_max]
       if {$slew > $worst} {
         set worst $slew
@@ -144,6 +160,8 @@ proc report_corner {label checkpoint {spef ""}} {
   if {$corner eq "typ"} {
     lassign [worst_clock_slew] worst where
     puts [format "%s typ: worst clock-pin slew %.3f ns at %s" $label $worst $where]
+    lassign [worst_clock_slew tree] worst where
+    puts [format "%s typ: worst slew at the tree's buffer and diode pins %.3f ns at %s" $label $worst $where]
     return
   }
   puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $corner \

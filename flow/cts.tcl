@@ -323,14 +323,14 @@ set latest [expr {$median_arrival - $macro_early}]
 
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set dbu [$block getDbUnitsPerMicron]
-foreach pin $macro_clocks {
-  set macro [$pin getInst]
-  lassign [$pin getAvgXY] found x y
+proc nearest_feed {x y latest} {
   set best ""
   set best_distance 0
-  foreach feed $taps {
+  set best_arrival 0
+  foreach feed $::taps {
     lassign $feed net location arrival
-    if {[llength [$net getITerms]] > 8 || $arrival > $latest || $arrival < $latest - $macro_window} continue
+    set loads [expr {[llength [$net getITerms]] + ([dict exists $::pending $net] ? [dict get $::pending $net] : 0)}]
+    if {$loads > 8 || $arrival > $latest || $arrival < $latest - $::macro_window} continue
     lassign $location feed_x feed_y
     set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -339,21 +339,104 @@ foreach pin $macro_clocks {
       set best_arrival $arrival
     }
   }
-  if {$best eq ""} {
+  return [list $best $best_distance $best_arrival]
+}
+
+set feeds {}
+set pending {}
+foreach pin $macro_clocks {
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set offset [expr {[$macro getOrient] eq "MX" ? 2 * $dbu : -6 * $dbu}]
+  set y [expr {int($y + $offset)}]
+  set x [expr {int($x)}]
+  lassign [nearest_feed $x $y $latest] net distance arrival
+  if {$net eq ""} {
     error "no clock net has room for [$macro getName]"
   }
-  set name [string map {/ _ \\ {}} [$macro getName]]
-  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$name]
-  set offset [expr {[$macro getOrient] eq "MX" ? 2 * $dbu : -6 * $dbu}]
-  $buffer setLocation [expr {int($x)}] [expr {int($y + $offset)}]
+  dict lappend feeds $net [list $pin $x $y]
+  dict incr pending $net
+}
+
+# STACK BRANCH
+# The four northwest state macros took one feed net up to 622 um from its driver in run R11, and the slew at their
+# buffer inputs was 0.41 ns at the typical corner on the routed wires. Macros that share a feed more than 200 um
+# from its driver get a branch buffer of their own beside the macro buffer nearest the others. The branch is fed from
+# the net nearest to it whose clock arrives one buffer delay earlier, so that the macros keep their clock arrival.
+set branch_reach [expr {200 * $dbu}]
+set branch_delay 0.1
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set branches {}
+dict for {net members} $feeds {
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set reach 0
+  foreach member $members {
+    lassign $member pin x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {[llength $members] < 2 || $reach <= $branch_reach} {
+    dict set branches $net $members
+    continue
+  }
+  set centre ""
+  foreach member $members {
+    lassign $member pin x y
+    set sum 0
+    foreach other $members {
+      set sum [expr {$sum + abs($x - [lindex $other 1]) + abs($y - [lindex $other 2])}]
+    }
+    if {$centre eq "" || $sum < $centre_sum} {
+      set centre $member
+      set centre_sum $sum
+    }
+  }
+  lassign $centre pin x y
+  set x [expr {$x + 8 * $dbu}]
+  dict incr pending $net -[llength $members]
+  lassign [nearest_feed $x $y [expr {$latest - $branch_delay}]] feed distance arrival
+  if {$feed eq ""} {
+    error "no clock net has room for the branch of [llength $members] macros"
+  }
+  dict incr pending $feed
+  set name [string map {/ _ \\ {}} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block $branch_buffer clkbuf_branch_$name]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block clknet_macro_$name]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $clock_net
-  $pin connect $clock_net
-  puts [format "clock tree: %s fed from %s (clock %.3f ns, flops %.3f ns), %.0f um away" [$macro getName] [$best getName] \
-    $best_arrival $median_arrival [expr {double($best_distance) / $dbu}]]
+  set branch_net [odb::dbNet_create $block clknet_branch_$name]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $branch_net
+  dict set branches $branch_net $members
+  puts [format "clock tree: branch for %d macros sharing %s (%.0f um) fed from %s (clock %.3f ns), %.0f um away" \
+    [llength $members] [$net getName] [expr {double($reach) / $dbu}] [$feed getName] $arrival [expr {double($distance) / $dbu}]]
+}
+
+dict for {net members} $branches {
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach member $members {
+    lassign $member pin x y
+    set macro [$pin getInst]
+    set name [string map {/ _ \\ {}} [$macro getName]]
+    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block clknet_macro_$name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $clock_net
+    $pin connect $clock_net
+    puts [format "clock tree: %s fed from %s, %.0f um away" [$macro getName] [$net getName] \
+      [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+  }
+}
+
+# The macro clock arrivals against the flops, with the new buffers on placement wires
+estimate_parasitics -placement
+foreach pin $macro_clocks {
+  set name [string map {\\ {}} [[$pin getInst] getName]]
+  set buffer [get_cells clkbuf_macro_[string map {/ _} $name]]
+  puts [format "clock tree: %s clock %.3f ns at the slow corner (flops %.3f ns), %.3f ns slew at its buffer" $name \
+    [get_property [get_pins $name/A_CLK] arrival_max_rise] $median_arrival [get_property [get_pins [get_full_name $buffer]/A] slew_max]]
 }
 global_connect
 
@@ -727,8 +810,8 @@ save_checkpoint 5_cts
 
 # HOLD AT CTL_CLK
 # Paths that start or end at ctl_clk are repaired at the slow corner alone and then at the fast corner alone.
-# The fast session cannot see setup at the slow corner. The routing and ECO stages, with both corners loaded,
-# cannot judge these paths, so they keep the full margin of 0.15 ns here.
+# The fast session cannot see setup at the slow corner. These paths keep the full margin of 0.15 ns here, and the
+# routing and ECO stages repair them again in sessions of one corner, with the margin of the clk paths.
 foreach corner {slow fast} {
   run_corner $corner 5_cts_control_$corner {
     set ::clock_tree_built 1

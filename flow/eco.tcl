@@ -1,11 +1,37 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_checkpoint 6_route
 
-# PARASITICS
-# The edits are judged on the routed wires, one extracted file per corner
-read_spef -corner slow $build/6_route_slow.spef
-read_spef -corner fast $build/6_route_fast.spef
+# ROUNDS
+# The main round edits the routed database with both corners loaded. Each control round then works on the ECO
+# database at one corner and in one mode, because with both corners loaded ctl_clk takes the slow latency up to its
+# gate at the fast corner too, and the shift mode has port budgets of its own. A control round repairs hold on
+# the paths that start or end at ctl_clk in the functional mode, and on every path in the shift mode.
+if {![info exists ::env(TIMING_CORNER)]} {
+  load_checkpoint 6_route
+  read_spef -corner slow $build/6_route_slow.spef
+  read_spef -corner fast $build/6_route_fast.spef
+  set edit_scripts $::env(ECO_SCRIPTS)
+} else {
+  set corner $::env(TIMING_CORNER)
+  set mode $::env(ECO_MODE)
+  set control_round "$mode $corner"
+  read_db $build/7_eco.odb
+  read_spef $build/7_eco_$corner.spef
+  read_constraints [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+  sta::set_recovery_removal_checks_enabled 1
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
+  }
+  set worst [sta::worst_slack -min]
+  if {$worst >= $eco_hold_margin} {
+    puts [format "eco: control round %s: hold WNS %.3f ns, nothing under the margin" $control_round $worst]
+    exit
+  }
+  puts [format "eco: control round %s: hold WNS %.3f ns, %d endpoints under zero" $control_round $worst [sta::endpoint_violation_count min]]
+  set edit_scripts [list $::env(FLOW_DIR)/eco_control.tcl]
+}
 
 # ROUTING SETTINGS
 # The incremental router takes the layers and the derating of the routing stage
@@ -44,7 +70,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 
 # EDITS
-foreach script $::env(ECO_SCRIPTS) {
+foreach script $edit_scripts {
   source $script
 }
 
@@ -103,3 +129,6 @@ check_antennas -report_file $build/7_eco_antenna.rpt
 check_macros
 check_supplies
 save_checkpoint 7_eco
+if {[info exists control_round]} {
+  puts "eco: control round $control_round saved"
+}

@@ -110,13 +110,13 @@ puts "eco: $resized of $sized_candidates delay cells with hold slack over 0.2 ns
 # With both corners loaded, ctl_clk takes the slow latency up to its gate at the fast corner, so paths that start
 # or end at ctl_clk get delay cells that a session of one corner would not ask for. In run R4 this step put 568
 # delay cells on paths into ctl_clk, and in run R7 811 of the 845 delay cells behind u_regs flops were not needed
-# when timed one corner at a time. Those paths are left out here. The clock-tree stage repaired them one corner at
-# a time with a margin of 0.15 ns, and the one-corner reports of this stage and of the final stage time them.
+# when timed one corner at a time. Those paths are left out here and repaired by the control rounds, one corner at
+# a time on the extracted wires of the ECO database.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.1
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 unset_path_exceptions -hold -from [get_clocks ctl_clk]
 set_case_analysis 0 [get_ports scan_en]

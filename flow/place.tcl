@@ -3,33 +3,66 @@ load_checkpoint 3_pdn
 set block [ord::get_db_block]
 
 # PIN CHANNEL MEMBERS
-# The request registers and clock gate of each state macro's wrapper and its capture registers, and the capture
-# registers of each bin macro, belong to the region in front of that macro's pins
+# The request registers and clock gate of each state macro's wrapper and its capture registers, the MER fetch
+# register, and the capture registers of each bin macro belong to the region in front of that macro's pins. The bin
+# wrappers register nothing, so the gates that drive a macro's data, address and enable pins join its region too.
+# Their registers stay free: with the bin write registers in the region as well, the adders between the capture and
+# write registers spread along the 780 um pin row, and setup at placement fell from -0.36 to -2.41 ns (run P4).
 set region_members {
   u_state_eq_a {u_state/u_state_eq_a/* u_state/cap_eq_a*}
   u_state_eq_b {u_state/u_state_eq_b/* u_state/cap_eq_b*}
   u_state_carrier {u_state/u_state_carrier/* u_state/cap_carrier*}
   u_state_timing {u_state/u_state_timing/* u_state/cap_timing*}
-  u_state_mer {u_state/u_state_mer/* u_state/cap_mer*}
+  u_state_mer {u_state/u_state_mer/* u_state/cap_mer* u_state/fetch_word_q*}
   u_bin_hi {u_stats/bin_hi_capture_q*}
   u_bin_lo {u_stats/bin_lo_capture_q*}
 }
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# The macro pin nearest to a cell through signal nets of 16 pins or fewer, and the number of cells between them
+proc macro_pin {inst macro} {
+  set seen [dict create $inst 1]
+  set cells [list $inst]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach cell $cells {
+      foreach term [$cell getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+          set other_cell [$other getInst]
+          if {$other_cell eq $macro} {
+            return [list $other $depth]
+          }
+          if {![dict exists $seen $other_cell] && ![[$other_cell getMaster] isBlock]} {
+            dict set seen $other_cell 1
+            lappend next $other_cell
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+  return [list NULL 0]
+}
+
 foreach region [$block getRegions] {
   set name [$region getName]
   if {![dict exists $region_members $name]} {
     error "region $name has no members listed"
   }
   set macro ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match */$name/u_sram [string map {\\ {}} [$inst getName]]]} {
+      set macro $inst
+    }
+  }
   set region_cells($name) {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     set inst_name [string map {\\ {}} [$inst getName]]
-    if {[[$inst getMaster] isBlock]} {
-      if {[string match */$name/u_sram $inst_name]} { set macro $inst }
-      continue
-    }
     foreach pattern [dict get $region_members $name] {
       if {[string match $pattern $inst_name]} {
         lappend region_cells($name) $inst
@@ -37,33 +70,54 @@ foreach region [$block getRegions] {
       }
     }
   }
+  if {$macro ne ""} {
+    foreach term [$macro getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+      if {[info exists claimed($inst)] || $inst in $region_cells($name)} continue
+      lappend region_cells($name) $inst
+    }
+  }
   if {$macro eq "" || ![llength $region_cells($name)]} {
     error "region $name: no macro or no members found"
   }
-  set region_macro($name) $macro
-
-  # Each member starts on the region row next to the pins, in front of the macro pin that it drives or reads, and
-  # stays fixed through global placement, so that the logic around it is placed against its final place
-  set box [lindex [$region getBoundaries] 0]
-  set row [expr {[$macro getOrient] eq "MX" ? [$box yMin] : [$box yMax] - $row_height}]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   foreach inst $region_cells($name) {
+    set claimed($inst) $name
+  }
+  set region_macro($name) $macro
+}
+
+# Each member starts in front of the macro pin that it drives or reads, a row further from the pins for each cell
+# between them, and stays fixed through global placement, so that the logic around it is placed against its final
+# place
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set macro $region_macro($name)
+  set box [lindex [$region getBoundaries] 0]
+  set facing_up [expr {[$macro getOrient] eq "MX"}]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set far 0
+  set lost 0
+  foreach inst $region_cells($name) {
+    lassign [macro_pin $inst $macro] pin depth
     set x $middle
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
-      foreach pin [$net getITerms] {
-        if {[$pin getInst] eq $macro} {
-          set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
-        }
-      }
+    if {$pin ne "NULL"} {
+      set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    } else {
+      incr lost
     }
+    incr far [expr {$depth > 0}]
+    set row [expr {$facing_up ? [$box yMin] + $depth * $row_height : [$box yMax] - (1 + $depth) * $row_height}]
     set width [[$inst getMaster] getWidth]
     set x [expr {max([$box xMin], min([$box xMax] - $width, $x - $width / 2))}]
     set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
     $inst setLocation $x $row
     $inst setPlacementStatus FIRM
   }
+  puts "region $name: [llength $region_cells($name)] members, $far behind other cells, $lost without a path to the pins"
 }
 
 # GLOBAL PLACEMENT
