@@ -542,14 +542,22 @@ Size
 ----
 
 The requirements plan about 33,000 placed cells with six taps and accept four to
-eight taps after trial synthesis. We build four taps, the fewest accepted, and
-the design still maps to 38,862 logic cells (run S1), because a registered 12 by
-12 product costs 730 to 790 cells in this library. The planned size is therefore
-corrected to the measured one: about 39,000 logic cells after synthesis and about
-61,000 placed instances once scan, the clock tree, repair buffers and hold cells
-are in (run C1). Nothing is added to reach a size and no function is cut to meet
-one. The sign-off ceiling of 66,000 cells, with the 1.5 times allowance of the
-size check, sits above both figures.
+eight taps after trial synthesis. We build four taps, the fewest accepted, because
+a registered 12 by 12 product costs 730 to 790 cells in this library (run S1).
+
+The size is counted as the size check counts it: every standard cell of the
+synthesized netlist except buffers, delay cells and tie cells, so flops, clock
+gates, inverters and logic gates. Run R11 (commit 03e77e0) measured 48,644 such
+cells in the flow's synthesized netlist, of which 6,181 are flops, 89 clock gates,
+4,843 inverters and 37,531 logic gates. The final database holds the same cells of
+these kinds, the flops as scan flops, and 261 clock-tree inverters besides. The
+planned size is therefore corrected to about 49,000 cells after synthesis by that
+rule and about 61,000 placed standard cells once the clock tree, repair buffers,
+hold cells and ties are in (R11: 60,801, antenna diodes and fill aside). The
+earlier figure of 38,862 cells came from synthesizing each unit alone with a plain
+mapping at commit f9bca94, and it is not comparable (run S2). Nothing is added to reach a size and no function is
+cut to meet one. The locked plan figure of 66,000 cells lets the size check pass
+up to 99,000 cells, above both counts.
 
 Floorplan
 ---------

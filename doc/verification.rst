@@ -128,6 +128,101 @@ symbols ``m`` and ``m + 3`` of one block. The error of symbol ``m`` reaches the
 phase of symbol ``m + 3``, and outputs that match the model bit for bit show that
 it did so in every case, so the loop closed within that spacing.
 
+Surviving mutants
+-----------------
+
+The mutants check of the sign-off command was run with the bench and coverage checks
+on commit 692b62b (``signoff run signoff/evm.toml --only bench,mutants,coverage -j 6``).
+It caught 28 of the 30 mutants drawn over all modules (93.3%, bar 85%) and 18 of the
+20 in control logic (90%, bar 70%). All 14 bench items passed in 45 s, and coverage
+reached 98.5% of lines and 96.7% of branches. Four mutants survive, and no bench item
+kills them. Each one changes internal state that no port shows for any input the
+specification allows, so no test at the ports can catch it.
+
+======  ============================  ==================================  ================================================
+number  line                          mutation                            why no port sees it
+======  ============================  ==================================  ================================================
+5       ``rtl/evm_equalizer.sv:101``  the output of ``out_last``          The register is loaded at a symbol start and
+                                      inverted for every reader, its own  read only four cycles later, in stage 3 of the
+                                      hold path included                  symbol, by ``middle_last`` and by the carrier
+                                                                          unit. Slots come on the four-cycle grid of the
+                                                                          timing unit, so the hold path inverts the
+                                                                          register three times between load and read, and
+                                                                          the inverted read gives back the loaded value.
+18      ``rtl/evm_carrier.sv:124``    the output of bit 1 of              The register is loaded at every symbol and token
+                                      ``prior_valid`` inverted, its hold  and read only at the next symbol, a multiple of
+                                      path included                       four cycles later, so the inversions cancel as
+                                                                          for mutant 5. Every block starts with its token,
+                                                                          which clears the register on the grid, also
+                                                                          after a core reset.
+95      ``rtl/evm_timing.sv:274``     a strobe also waits for a free      A strobe held this way belongs to a symbol whose
+                                      queue entry (``!credit_need``       mid could not be issued before the next pop
+                                      stuck at 0)                         anyway. Strobe and mid are then issued in the
+                                                                          cycles after that pop, while the three entries
+                                                                          already in the queue or in flight take the next
+                                                                          three slots, so no slot, output beat or input
+                                                                          handshake moves. This rests on the runs below
+                                                                          and is not proved.
+99      ``rtl/evm_stats.sv:99``       ``issue_symbol_q`` loses its reset  The register takes ``symbol`` in every cycle,
+                                                                          and ``symbol`` is low once the result registers
+                                                                          are reset, so it can differ only in the first
+                                                                          cycle of a reset. Its readers are
+                                                                          ``capture_symbol_q``, held in reset, and the
+                                                                          clock gate of the power registers, which every
+                                                                          symbol loads again before the capture stage
+                                                                          reads them.
+======  ============================  ==================================  ================================================
+
+The arguments rest on internal properties: ``out_last`` and ``prior_valid`` change
+only in the cycle after a slot, a pending strobe whose samples are in the line is
+issued, and ``issue_symbol_q`` is low while the core is in reset. The testbench cannot
+hold the design to them in a way that the mutants check sees. The check simulates the
+design as one flattened Yosys netlist with generated net names (``mutated.v`` in the
+run's mutants folder), so a hierarchical reference from the testbench does not
+resolve there, and an assertion bound to ``evm_equalizer``, ``evm_carrier``,
+``evm_timing`` or ``evm_stats`` finds no instance to bind to. Assertions in the RTL are
+left out of the mutants too. The same testbench also runs on the synthesized and final
+netlists in the gate simulation, and the sign-off command keeps it at the ports of
+``dut``. The four mutants therefore stay standing, which the bars allow.
+
+Outside the repository, each mutation was written by hand into a copy of the RTL, as
+the check applies it. The testbench, with one added line that prints the cycle of
+every accepted input beat and every output beat, was built with Verilator 5.046 and
+the kit's SRAM models and run with the eleven runs of ``design.json``:
+
+.. code-block:: text
+
+   verilator --binary --timing -DFUNCTIONAL --assert --top-module evm_tb \
+       SRAM_MODELS tb/clock_gate_model.sv COPY/rtl/*.sv COPY/evm_tb.sv
+   obj_dir/Vevm_tb +cases=tests/cases +test=NAME [+case=...] +period_ns=8.333
+
+* On each of the four mutants every run passed, and the port trace of every run
+  matched that of the unmodified RTL line for line.
+* For mutant 95 the cases ``rate``, ``throughput``, ``gaps``, ``short_blocks`` and
+  ``acquisition`` were also run in four variants each with random idle cycles before
+  the beats (none before 70% of the beats, 1 to 3 before 25%, 4 to 40 before 5%).
+  The expected outputs do not depend on timing, so the case's own ``expect.hex``
+  applies. All 20 passed with the same port traces as the unmodified RTL. A counter
+  bound into ``evm_timing`` of the unmodified RTL found a strobe that the mutant holds
+  in 0 (``mer``) to 4,478 (``workload``) cycles of a run.
+* Checkers of the internal properties, bound into the units in these builds only and
+  with every register starting at zero, passed on the unmodified RTL and failed on
+  the mutants: ``out_last changed without a symbol start`` on mutant 5 and
+  ``prior_valid changed without a slot`` on mutant 18, within the first 121 ns of
+  every run, and ``pending strobe not issued`` on mutant 95 in 10 of the 11 runs (not
+  in ``mer``). The checker for mutant 99 never failed in these runs. It can fail only
+  when a symbol reaches the stats unit in the first cycle of a reset, and no run was
+  made to arrange that.
+
+In one of these scratch builds every register also started at a random value
+(Verilator ``--x-initial unique`` with ``+verilator+rand+reset+2``). The unmodified
+RTL then failed 4 ns into the run: assertions of ``evm_stats`` fired, the bench
+reported the AXI4-Lite ready high during a control reset at cycle 4, and with seed 2
+a MER read in ``reset_ctl`` and ``power_on`` returned ``00c5b0c5`` where ``001fa40f``
+was expected. That build used the kit's SRAM models rather than the sign-off
+command's, so the failure may come from the build. It has not been examined, and it
+stays open.
+
 Own checks
 ----------
 

@@ -36,9 +36,9 @@ each with a hold multiplexer because no clock gate was used yet.
 Decision
 --------
 
-* The tap count goes from six to four, the count in the allowed range of four to
-  six that comes nearest to 33,000. A trial of the equalizer at four taps gave
-  about 5,000 cells less.
+* The tap count goes from six to four, the fewest of the four to eight taps that
+  the requirements accept, which comes nearest to 33,000. A trial of the equalizer
+  at four taps gave about 5,000 cells less.
 * The Farrow and Gardner products of the timing unit are shared between I and Q,
   because interpolants come at most once every two cycles on average.
 * Configuration groups, tap registers, the bins path and the state capture

@@ -25,12 +25,14 @@ R8     436fbae     clock tree   +0.043   0.0       +0.046    n/a       n/a    0.
 R9     a26eb89     final        +0.101   0.0       -0.480    0         0      0.955 mm2
 R10    eb99e0f     clock tree   +0.052   0.0       +0.051    n/a       n/a    0.938 mm2
 R11    03e77e0     final        +0.153   0.0       +0.015    0         0      0.938 mm2
+S2     03e77e0     cell count   n/a      n/a       n/a       n/a       n/a    n/a
 =====  ==========  ===========  =======  ========  ========  ========  =====  ==========
 
 Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
 ``P2_placement_after_rtl_fixes.rst``, ``C1_clock_tree.rst``, ``G1_pin_channels.rst``, ``R1_first_route.rst``, ``R2_route_with_repair.rst``,
 ``R3_fixed_outline.rst``, ``R4_closure_pass.rst``, ``R5_electrical_eco.rst``, ``R6_release.rst`` (release 1.0),
 ``R7_area_pass.rst``, ``P3_placement_buffers.rst``, ``C2_tree_stage_trials.rst``, ``R8_scan_reorder.rst``,
-``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (release 1.1, signed off).
+``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (release 1.1, signed off),
+``S2_cell_count.rst``.
 ``signoff.csv`` holds the figures of the recorded sign-off run (R11). From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).

@@ -18,3 +18,22 @@ opt
 abc -liberty $slow_lib -D 8333
 opt_clean -purge
 tee -o $::env(OUT) stat -liberty $slow_lib
+
+# CELLS BY KIND
+source scripts/cell_kind.tcl
+set report [open $::env(OUT)]
+set statistics [read $report]
+close $report
+foreach kind $cell_kinds {
+  set count($kind) 0
+}
+foreach line [split $statistics \n] {
+  if {[regexp {^\s*([0-9]+)\s+\S+\s+((sg13g2|RM_IHPSG13)_\S+)$} $line -> number master]} {
+    incr count([cell_kind $master]) $number
+  }
+}
+set report [open $::env(OUT) a]
+foreach kind $cell_kinds {
+  puts $report "kind $kind $count($kind)"
+}
+close $report
