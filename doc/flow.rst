@@ -94,20 +94,32 @@ The registers that talk to a macro are held in front of its pins. The floorplan 
 one region per macro, of whole rows in the half of the pin channel next to the macro,
 as wide as the span of its signal pins and as deep as half the channel less the 8 um
 pin halo. The MER macro faces open logic and gets a region of the same depth. The
-placement stage finds the members by name:
+placement stage finds the members by name and by connection:
 
 ==================  ===================================================================
 macro               members
 ==================  ===================================================================
 each state macro    request registers and clock gate of its ``evm_sram_64x64`` wrapper,
-                    its capture registers (``u_state/cap_*``)
+                    its capture registers (``u_state/cap_*``), every other cell that
+                    drives one of its input pins
+MER macro           as a state macro, and the MER fetch register (``u_state/fetch_word_q``)
 each bin macro      its capture registers (``u_stats/bin_hi_capture_q*``,
-                    ``u_stats/bin_lo_capture_q*``)
+                    ``u_stats/bin_lo_capture_q*``), and the gates that drive its data,
+                    address and enable pins (the first region found keeps a gate that
+                    drives both bin macros)
 ==================  ===================================================================
 
-Each member is seeded on the region row next to the pins, in front of the macro pin
-that it drives or reads, and is held fixed through global placement, so that the logic
-around it is placed against its final position. In run R1 placement left the capture
+Each member is seeded in front of the macro pin that it drives or reads, on the region
+row next to the pins, one row further away for each cell between it and the pin, and is
+held fixed through global placement, so that the logic around it is placed against its
+final position. The pin is found through signal nets of at most 16 pins.
+
+The bin wrappers register nothing, so the bin write registers (``u_stats/write_hi_q``
+and ``write_lo_q``) feed the pins through two gates. In trial A of run P4 they joined the
+regions too. The adders between the capture and write registers then spread along the
+780 um pin row, and the worst setup at placement fell from -0.36 to -2.41 ns
+(``u_stats/write_hi_q[62]``). They are therefore left free, and only their pin drivers
+join the region. In run R1 placement left the capture
 and write registers far from the macros, and sign-off read up to 3.04 ns of slew and
 245 fF on the SRAM data nets. Run R3 had the request registers in the wrappers, but
 the placer still left some of them away from their macro. ``A_DIN[56]`` of the timing
@@ -209,6 +221,14 @@ R9's placement (trial E12 of run C2) the tree stage put in 738 delay cells inste
 1,208, 187 of them on SRAM inputs, and the global routes left 73 hold endpoints to
 repair instead of 286, none of them at an SRAM.
 
+In run R11 the four northwest state macros took their buffers from one such net, up to
+622 um from its driver, and on the routed wires the slew at their buffer inputs was
+0.41 ns at the typical corner. Macros that share a feed more than 200 um from its
+driver therefore get a branch of their own: an ``sg13g2_buf_8`` beside the macro buffer
+that lies nearest the others, fed from the net nearest to it whose clock arrives one
+buffer delay (0.1 ns) earlier than the macros' own window. The macro buffers hang on the
+branch net.
+
 The tree builder puts the root buffer of a gated net at the centre of its sinks,
 wherever the clock gate stands. In run R9 the gate of ``u_stats/fetch_data_clk``
 drove 308 um of wire to its root buffer with its single drive strength; on the global
@@ -259,8 +279,9 @@ database, timed one corner at a time, 811 of the 845 delay cells behind ``u_regs
 flops kept their own delay and 0.05 ns more of hold slack at both corners. These paths
 are repaired afterwards in a session with the slow corner alone and then in one with
 the fast corner alone, in which every other hold check is set aside. The fast session
-cannot see setup at the slow corner. These paths keep a 0.15 ns margin, because the
-routing and ECO stages leave them out of their own hold repair.
+cannot see setup at the slow corner. These paths keep a 0.15 ns margin here, and the
+routing and ECO stages repair them again, one corner at a time, with the 0.05 ns margin
+of the other paths.
 
 Routing
 -------
@@ -268,6 +289,16 @@ Routing
 Global routing derates Metal2 by 0.5, Metal3 by 0.3, Metal4 by 0.15 and Metal5 by 0.1.
 Design and timing are repaired again on the global routes, because the placement
 estimate missed long wires into the SRAM data pins by up to 2 ns.
+
+The two-corner hold repair on the global routes leaves out the paths that start or end
+at ``ctl_clk``, as in the tree stage. ``route.tcl`` saves ``6_route_global.odb`` and then
+repairs those paths in a session with the slow corner alone and then in one with the
+fast corner alone, each on its own global routes, with a 0.05 ns hold margin and 0.1 ns
+of setup kept at its corner. In run R9 scan links launched by ``ctl_clk`` flops missed
+hold by 0.48 ns after routing, where the tree stage had repaired them on placement
+wires. A session holds one database, so the detailed route runs in a session of its
+own (``route_detail.tcl``) that routes the saved database globally again.
+
 Antenna diodes (``sg13g2_antennanp``) are added after global routing, and fill without
 decap cells goes in before detailed routing. Nets that still break an antenna rule
 after detailed routing get diodes and another routing pass, for at most three rounds.
@@ -292,7 +323,7 @@ the figures before and after.
 ``eco.tcl`` reads the slow and fast SPEF files, takes the fill out, records the pins,
 masters and places on every net and opens an incremental global route. The scripts in
 ``ECO_SCRIPTS`` then run in order. The default is ``eco_setup.tcl``, ``eco_electrical.tcl``
-and ``eco_hold.tcl``.
+and ``eco_hold.tcl``. This main round is followed by the control rounds described below.
 
 ``eco_setup.tcl`` repairs setup by sizing alone, in a session of its own with only the
 slow corner loaded, and the ECO session applies the sizes it writes. With both corners
@@ -328,7 +359,13 @@ because the repair times the new cell's output as an ideal wire. In run R7, with
 that margin, a 0.665 ns delay cell went onto a path with 0.630 ns of slack and left it
 0.009 ns short after extraction. Hold is repaired here on the extracted wires, because the SRAM data pins passed on the estimates before routing and
 failed after extraction (runs R1 and R2). Paths that start or end at ``ctl_clk`` are
-left out, as in the routing stage.
+left out here and repaired by the control rounds.
+
+Every round leaves the nets of the output ports untouched, so that delay cells go ahead
+of the port buffers. The Liberty views drive each output from its last cell without the
+wire to the pin, and in run R12 a delay cell between the port buffer of
+``s_axil_rdata[21]`` and its pin put the slow view's clock-to-output 28 ps early, over
+the 25 ps that the views check allows.
 
 After the edits, cells that kept their master and place are locked and the new and
 resized cells are legalized. Every net whose pins, cells or places changed loses its
@@ -336,11 +373,22 @@ wires and is routed again by the incremental global route and the detailed route
 followed by at most three antenna rounds and the fill. The stage counts the cells it
 added itself, because the resizer's summary undercounts them.
 
-Note that the ECO session has both corners loaded, so it misjudges hold on paths into
+Note that the main round has both corners loaded, so it misjudges hold on paths into
 and out of ``ctl_clk``. In run R4 its hold repair still covered the paths into
 ``ctl_clk`` and put 568 delay cells on 657 endpoints, while the routed database, timed
-one corner at a time, missed hold at 15 endpoints, none of them into ``ctl_clk``. The
-one-corner reports after the ECO and in the final stage time those paths.
+one corner at a time, missed hold at 15 endpoints, none of them into ``ctl_clk``.
+
+The control rounds (``ECO_ROUNDS``) then run ``eco.tcl`` again on the ECO database, each
+in a session of one corner and one mode: functional at the slow and then the fast
+corner, and shift at the slow and then the fast corner. Each reads that corner's SPEF
+of the ECO database. A functional round repairs hold only on paths that start or end at
+``ctl_clk``, with ``scan_en`` and ``scan_mode`` released, and a shift round repairs hold on
+every path under the shift constraints, whose port budgets differ. A round whose worst
+hold slack is at least the 0.05 ns margin ends without an edit. Otherwise it runs
+``eco_control.tcl`` (hold repair at 0.05 ns, keeping 0.1 ns of setup at its corner)
+inside the same edit frame as the main round, and the Makefile extracts the database
+again before the next round. On run R9's ECO database the slow functional round took
+the 55 misses (worst -0.480 ns) to +0.097 ns with 56 delay cells (run E14).
 
 Final database and views
 ------------------------
@@ -396,7 +444,10 @@ SDC is read), a macro that is not fixed, lies outside the core, is off grid or o
 another, and from the grid stage on, on a supply pin without a net. Placement and later
 stages also stop on an unconstrained endpoint. The clock tree stage stops on a clock
 pin above 0.15 ns of slew, and the views stage on anything of the block in the
-keep-out.
+keep-out. The clock slew reports of the routing and final stages give the clock pins
+of registers, clock gates and macros apart from the input pins of the tree's own
+buffers and of the antenna diodes on its wires. In run R11 the single figure was
+0.240 ns at ``ANTENNA_35/A``, a diode on a clock wire.
 
 ``make check`` runs ``scripts/check_floorplan.tcl`` on the placed database (outline,
 keep-out, pin sides, macro orientations, utilization, scan chains, layers) and
@@ -420,4 +471,4 @@ Each of them runs even when one before it failed and prints PASS or FAIL with th
 line of its log under ``build/evm/checks/``. The target fails at the end if any of
 them failed. ``signoff/evm.toml`` names the files under ``build/evm``, so the target
 refuses any other ``BUILD_DIR``. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off run,
-which then writes its figures to ``runs/signoff.csv`` (runs R6 and R11).
+which then writes its figures to ``runs/signoff.csv`` (runs R6, R11 and R12).

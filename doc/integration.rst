@@ -5,8 +5,10 @@ The chip places one instance of ``evm`` east of the ADC and channelizer. These n
 give what the chip must provide at the macro's boundary. The ports and registers are
 in the interface document, and the function is in the specification.
 
-The block is signed off by run R11 (``make signoff``, SIGNOFF PASS and every script of
-the project). Every measured figure below names the run it comes from (``runs/``), and
+Release 1.1 (run R11) is the signed-off block. These notes describe run R12, the clean
+run of the current flow (``make signoff`` from a fresh checkout with an empty build
+folder), which passed sign-off and every script of the project but the views check at
+the slow corner (last section). Every measured figure below names the run it comes from (``runs/``), and
 what was not checked is listed at the end.
 
 Outline and pins
@@ -15,8 +17,8 @@ Outline and pins
 The outline is 2137.5 x 1425 um, 1.5 times as wide as tall. The specification
 (Floorplan) derives it for 54% utilization from the cell area of the frozen RTL, and
 the Makefile sets it with ``DIE_HEIGHT=1425``. Runs R1 and R2 were built on the
-earlier outline of 2205 x 1470 um, and runs R3 to R11 on this one. Release 1.0 is run R6;
-these notes describe run R11.
+earlier outline of 2205 x 1470 um, and runs R3 to R12 on this one. Releases 1.0, 1.1 and
+1.2 are runs R6, R11 and R12; these notes describe run R12.
 
 The northeast corner holds a keep-out square of 498.75 um (35% of the height) for the
 chip's sampling-clock PLL. The macro has no cell, pin, wire or grid there, and the
@@ -54,7 +56,8 @@ those crossings, with VDD and VSS straps alternating and each net repeating ever
 
 The 3% static drop limit of each rail is the block's own share, from the crossings to
 the cells. The chip's drop down to the crossings adds to it and must be budgeted by
-the chip. Run R11 measured 0.090% (1.09 mV) in the block, at 49.8 mW on the bench's
+the chip. Run R12 measured 0.087% (1.04 mV) on VDD and 0.154% (1.85 mV) on VSS in the block, at
+50.3 mW on the bench's
 workload.
 
 Clocks
@@ -133,7 +136,7 @@ Test
 ----
 
 Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement.
-Run R11 has 6,181 scan flops in chains of 772 and 773 (run R1 had 5,874, before the
+Run R12 has 6,181 scan flops in chains of 772 and 773 (run R1 had 5,874, before the
 state macros' request registers). The chains
 shift at 25 MHz with these settings:
 
@@ -195,18 +198,22 @@ of both modes, and the same table stands among the documents as the Pin list.
 What was not checked
 --------------------
 
-* Run R11 is the database these notes describe. Its whole sign-off run passed every
+* Run R12 is the database these notes describe. Its whole sign-off run passed every
   check (timing, electrical, clocks, layout, DRC, LVS, IR, power and function), and the
-  project's own scripts passed with it, the floorplan check at 54.6% utilization.
-* The views of run R11 were built by ``make signoff`` and checked against the final
-  database by ``scripts/check_views.tcl`` (within 17 ps at the slow corner and 6 ps at
-  the fast one). The build folder held the synthesis-to-placement stages of run R9,
-  whose inputs have the same hashes; every later stage was built from commit 03e77e0
-  (record R11).
+  project's own scripts passed with it, the floorplan check at 54.7% utilization, except
+  the views check at the slow corner.
+* The views of run R12 were built by ``make signoff`` in a fresh checkout of commit
+  98d081a with an empty build folder, and checked against the final database by
+  ``scripts/check_views.tcl``. The fast view agrees within 10 ps. In the slow view the
+  clock-to-output of ``s_axil_rdata[21]`` is 28 ps earlier than the layout (3.219 against
+  3.247 ns), over the 25 ps that the check allows, because an ECO delay cell drives
+  that pin and the model leaves out its wire to the pin (record R12). That port has
+  7.6 ns of setup slack at the slow corner. The flow has been changed since, and the
+  change has not been through a clean run.
 * The testbench passes on the current RTL and on the synthesized and final netlists
-  (run R11) with a block every 257 cycles.
-* The SRAMs take their clock about 1 ns before the registers that write them (flow
-  notes, Clock tree). The chip sees this only through the block's port timing, which
+  (run R12) with a block every 257 cycles.
+* The SRAMs take their clock 0.5 to 0.6 ns before the registers that write them after
+  the tree stage (flow notes, Clock tree; record R12). The chip sees this only through the block's port timing, which
   the views carry.
 * The views have not been read into a chip-level flow. In particular, the two-cycle
   timing of the AXI4-Lite arcs against ``clk`` and the L of the abstract on the

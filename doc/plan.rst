@@ -556,8 +556,8 @@ rule and about 61,000 placed standard cells once the clock tree, repair buffers,
 hold cells and ties are in (R11: 60,801, antenna diodes and fill aside). The
 earlier figure of 38,862 cells came from synthesizing each unit alone with a plain
 mapping at commit f9bca94, and it is not comparable (run S2). Nothing is added to reach a size and no function is
-cut to meet one. The locked plan figure of 66,000 cells lets the size check pass
-up to 99,000 cells, above both counts.
+cut to meet one. The plan figure of 66,000 cells in the sign-off configuration lets
+the size check pass up to 99,000 cells, above both counts.
 
 Floorplan
 ---------
@@ -589,10 +589,11 @@ the tree (2205 x 1470 um, 50.8% after the tree). From run R3 on, the flow takes 
 fixed height of 1425 um, which is also a sign-off goal (die area at most
 3,046,000 um2). Run R6 (release 1.0) measured 52.7% after placement and 56.8%
 on the final database, 0.997 mm2 of standard cells, 0.057 mm2 of them hold delay
-cells. Run R11 measured 52.3% after placement and 54.6% on the final database, with
-0.938 mm2 of standard cells, of which hold delay cells are 0.011 mm2 (runs/): the
-tie cells are shared, and the SRAMs take their clock about 1 ns ahead of the registers
-that write them, so that their data inputs need few delay cells for hold. The state macros
+cells. Run R11 (release 1.1) measured 52.3% after placement and 54.6% on the final
+database. Run R12 (the clean run of the current flow) measured 52.5% after placement and 54.7% on the final
+database, with 0.942 mm2 of standard cells, of which 546 hold delay cells take
+0.009 mm2 (runs/): the tie cells are shared, and the SRAMs take their clock ahead of the
+registers that write them, so that their data inputs need few delay cells for hold. The state macros
 stand in the northwest beside the equalizer, and the MER and bin macros stand in
 the southeast under the keep-out, each facing its capture registers. Stream in is
 on the west edge, AXI4-Lite, ``ctl_phase``, ``ctl_rst_n`` and scan on the south

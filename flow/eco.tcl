@@ -33,6 +33,16 @@ if {![info exists ::env(TIMING_CORNER)]} {
   set edit_scripts [list $::env(FLOW_DIR)/eco_control.tcl]
 }
 
+# PORT DRIVERS
+# The Liberty views drive each output from its last cell, without the wire to the pin. In run R12 hold repair put a
+# delay cell between the port buffer of s_axil_rdata[21] and its pin, and the slow view's clock-to-output came out
+# 28 ps early. The nets of the output ports are left untouched, so that delay cells go ahead of the port buffers.
+set port_nets {}
+foreach port [get_ports -filter "direction == output"] {
+  lappend port_nets [get_nets [get_full_name $port]]
+}
+set_dont_touch $port_nets
+
 # ROUTING SETTINGS
 # The incremental router takes the layers and the derating of the routing stage
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -1,16 +1,16 @@
 name,figure,value
 evm,bench_block_cycles,257
 evm,bench_carrier_loop_cycles,12
-evm,cell_area_um2,937597
+evm,cell_area_um2,941512
 evm,core_area_um2,2.96923e+06
 evm,die_area_um2,3.04594e+06
-evm,excepted_endpoints,48
+evm,excepted_endpoints,52
 evm,exceptions,8
-evm,hold_slack_ns,0.014627
+evm,hold_slack_ns,0.024511
 evm,max_delays_ns,8.333
 evm,period_ns,8.333
-evm,power_mw,49.7868
-evm,setup_slack_ns,0.15338
+evm,power_mw,50.278
+evm,setup_slack_ns,0.066601
 evm,synth_cells,103016
-evm,timed_endpoints,31746
-evm,wire_length_um,3.3769e+06
+evm,timed_endpoints,31748
+evm,wire_length_um,3.49044e+06

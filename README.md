@@ -10,86 +10,100 @@ SG13G2 at 120 MHz.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed final database of run R11 (2137.5 x 1425 um): state macros in the
+The picture is the routed final database of run R12 (2137.5 x 1425 um): state macros in the
 northwest, MER and bin macros in the southeast, the PLL keep-out in the northeast corner.
 
 ## Status
 
-Run R11 is **signed off**. `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 03e77e0
-ended `SIGNOFF PASS evm: 30 passed; not applicable: frozen, levels, faults, record`, and every
-script of the project passed with it: the four-state Icarus run, the shift through all eight chains
-on the final netlist, the floorplan and utilization check (54.6%), the loop report at both corners
-and the views check at both corners. Its figures are recorded in `runs/signoff.csv`, and
-`signoff/pending` is empty. The build folder was seeded with the synthesis-to-placement stages of
-run R9, whose inputs have the same hashes and which were made at the same thread count; everything
-from the clock tree on was built in the run (record `runs/R11_macro_clocks.rst`). The release run
-(`signoff run --release`) passed (below the table).
+Release 1.1 (run R11, commit 03e77e0) is the signed-off release. Release 1.2 has not been made.
+Its clean run, R12, was `make signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` in a fresh clone of
+commit 98d081a with an empty build folder. The sign-off command ended `SIGNOFF PASS evm: 30 passed;
+not applicable: frozen, levels, faults, record`, and every script of the project passed except the
+views check at the slow corner. There the slow Liberty model gives the clock-to-output of
+`s_axil_rdata[21]` 28 ps earlier than the layout, against the 25 ps that the check allows, because
+an ECO delay cell drives that pin (record `runs/R12_release.rst`). The ECO now leaves the nets of
+output ports untouched. @@E15@@ A clean `make signoff` of the current commit has not been run.
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | 92468d4 | R6 | `SIGNOFF PASS evm: 30 passed`, with utilization (56.8%) open in `signoff/pending`; the floorplan check failed; no release run |
+| 1.1 | 03e77e0, release run on 29cb294 | R11 | `SIGNOFF PASS evm: 31 passed` in `signoff run --release`; every project script passed; stages 1 to 4 taken from run R9 |
+| 1.2 | not made | R12 on 98d081a | `SIGNOFF PASS evm: 30 passed` from a clean checkout; views check failed at the slow corner (28 ps against 25) |
+
+The table gives run R12's figures, from sign-off where it was run (record R12 compares them with
+R11's).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.153 ns (`u_stats/bin_hi_capture_q[33]` to `u_stats/write_hi_q[59]`) | R11 signoff, 03e77e0 |
-| hold, slow and fast corners | met | met: +0.177 ns slow, +0.039 ns fast; output hold +0.015 ns in shift mode (`s_axil_rdata[16]`, fast) | R11 signoff, 03e77e0 |
-| one-cycle loop paths | positive at both corners | worst setup +0.467 ns slow, worst hold +0.142 ns fast (table below) | R11, 03e77e0 |
-| clock-pin slew | 150 ps at typical | 58.3 ps | R11 signoff, 03e77e0 |
-| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.555 ns (0.595 allowed), SRAM outputs up to 53.0 fF (64 allowed) | R11 signoff, 03e77e0 |
-| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R11 signoff, 03e77e0 |
-| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R11 signoff, 03e77e0 |
-| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R11 signoff, 03e77e0 |
-| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants (four survivors explained in the bench) | R11 signoff, 03e77e0 |
-| equivalence, crossings, structure | | pass | R11 signoff, 03e77e0 |
-| constraints | both modes, every budget | sdc, constrained, exceptions pass | R11 signoff, 03e77e0 |
-| static IR drop | 3% per rail | 0.090% (1.09 mV) on VDD, 0.082% on VSS, fed at the TopMetal2 crossings | R11 signoff, 03e77e0 |
-| power | | 49.8 mW at typical on the workload | R11 signoff, 03e77e0 |
-| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R11 signoff, 03e77e0 |
-| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R11, 03e77e0 |
-| utilization | 54% after tree and repair | 54.6% final (53% to 55% allowed by the check), 52.3% placed; 0.938 mm2 of cells, 647 hold delay cells | R11, 03e77e0 |
-| keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R11, 03e77e0 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 17 ps (slow) and 6 ps (fast) of the layout at the ports | R11, 03e77e0 |
-| size | about 39,000 logic cells at four taps (specification, Size) | 48,644 logic cells (buffers and ties aside) and 60,872 placed cells; 103,016 mapped before buffer removal | R11 signoff, 03e77e0 |
+| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.067 ns (`u_equalizer/tap_i[38]` to `u_equalizer/fir_product[94]`); recovery +0.227 ns | R12 signoff, 98d081a |
+| hold, slow and fast corners | met | met: +0.125 ns slow, +0.025 ns fast (`clk`), `ctl_clk` +0.344 ns slow and +0.102 ns fast; shift mode +0.052 ns fast | R12 signoff, 98d081a |
+| one-cycle loop paths | positive at both corners | worst setup +0.498 ns slow, worst hold +0.235 ns fast (table below) | R12, 98d081a |
+| clock-pin slew | 150 ps at typical | 112.5 ps (`u_state/cap_eq_a[40]/CLK`; R11 58.3 ps) | R12 signoff, 98d081a |
+| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.516 ns (0.595 allowed), SRAM outputs up to 37.9 fF (64 allowed) | R12 signoff, 98d081a |
+| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R12 signoff, 98d081a |
+| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R12 signoff, 98d081a |
+| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R12 signoff, 98d081a |
+| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants; four mutants survive, argued in the verification plan, and no test kills them | R12 signoff, 98d081a |
+| equivalence, crossings, structure | | pass | R12 signoff, 98d081a |
+| constraints | both modes, every budget | sdc, constrained, exceptions pass | R12 signoff, 98d081a |
+| static IR drop | 3% per rail | 0.087% (1.04 mV) on VDD, 0.154% (1.85 mV) on VSS, fed at the TopMetal2 crossings | R12 signoff, 98d081a |
+| power | | 50.3 mW at typical on the workload | R12 signoff, 98d081a |
+| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R12 signoff, 98d081a |
+| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R12, 98d081a |
+| utilization | 54% after tree and repair | 54.7% final (53% to 55% allowed by the check), 52.5% placed; 0.942 mm2 of cells, 546 hold delay cells | R12, 98d081a |
+| keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R12, 98d081a |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 10 ps of the layout at the fast corner, 28 ps at the slow one (25 allowed: **fails**) | R12, 98d081a |
+| size | about 49,000 cells by the size check's rule (specification, Size) | 48,644 cells (buffers, delay cells and ties aside) in the synthesized netlist, 61,137 placed cells; 103,016 mapped | R12 signoff, 98d081a; run S2 |
 
-The flow runs at a fixed thread count: the clock tree stage of R11 repeated trial E12 to the last
-digit, and the flow's one-corner figures after the ECO agree with sign-off's to the picosecond
-(record R11). Figures come from the records in `runs/`.
+The flow runs at a fixed thread count, and R12's placement and tree stage at ten threads repeated
+trial B of run P4, made at eight, to the last digit. The flow's one-corner figures after the ECO
+agree with sign-off's to the picosecond. Figures come from the records in `runs/`.
 
-### Loop paths (run R11, final database, extracted parasitics)
+### Loop paths (run R12, final database, extracted parasitics)
 
 | group | setup slow ns | hold slow ns | setup fast ns | hold fast ns |
 |---|---|---|---|---|
-| carrier phase | 0.467 | 0.607 | 5.112 | 0.190 |
-| carrier frequency | 0.533 | 0.687 | 5.113 | 0.274 |
-| carrier phase shift | 1.142 | 0.694 | 5.383 | 0.252 |
-| carrier frequency shift | 1.051 | 0.767 | 5.344 | 0.275 |
-| carrier restored | 5.772 | 0.607 | 7.225 | 0.190 |
-| carrier forwarded | 0.533 | 0.870 | 5.113 | 0.309 |
-| carrier updated | 0.768 | 0.987 | 5.204 | 0.364 |
-| timing integrator | 2.498 | 0.620 | 5.958 | 0.225 |
-| timing NCO | 1.808 | 0.447 | 5.627 | 0.142 |
-| timing restored | 4.840 | 0.447 | 6.905 | 0.142 |
-| timing forwarded | 1.808 | 0.780 | 5.627 | 0.280 |
-| timing updated | 1.904 | 0.620 | 5.660 | 0.225 |
+| carrier phase | 0.498 | 0.819 | 5.132 | 0.292 |
+| carrier frequency | 0.592 | 0.882 | 5.143 | 0.336 |
+| carrier phase shift | 1.022 | 0.696 | 5.317 | 0.254 |
+| carrier frequency shift | 0.866 | 0.755 | 5.252 | 0.273 |
+| carrier restored | 5.358 | 0.882 | 7.002 | 0.325 |
+| carrier forwarded | 0.620 | 0.819 | 5.154 | 0.292 |
+| carrier updated | 0.592 | 0.985 | 5.143 | 0.363 |
+| timing integrator | 2.665 | 0.657 | 6.047 | 0.235 |
+| timing NCO | 1.867 | 0.739 | 5.655 | 0.266 |
+| timing restored | 4.492 | 0.869 | 6.776 | 0.307 |
+| timing forwarded | 1.886 | 0.739 | 5.670 | 0.266 |
+| timing updated | 1.867 | 0.657 | 5.655 | 0.235 |
 
-### Release run
+### Changes since release 1.1
 
-`signoff run signoff/evm.toml --release -j 14` on commit 29cb294 (run R11's commit 03e77e0 with
-its recorded figures, the layout picture and the emptied pending list), on R11's build folder, ended
-`SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults`, with the recorded figures
-compared (`record`, 17 of 17) and the goal on the die area met. This is release 1.1.
+- Paths that start or end at `ctl_clk` get hold repair on the global routes and in ECO control
+  rounds, one corner and mode a session, on the extracted wires, at the 0.05 ns margin of the
+  `clk` paths. On run R9's databases these rounds take its 0.48 ns misses to +0.05 ns (run E14).
+- Macros that share a far clock feed get a branch buffer of their own. The slew at the
+  northwest macro buffers fell from 0.39-0.43 ns to 0.10-0.15 ns at typical (records P4, R12).
+- The MER fetch register and the gates that drive the bin macros' pins stand in the pin-channel
+  regions. The ECO's SRAM-pin step went from 31 inputs and 6 outputs to 4 and 0 (R12). The bin
+  write registers stay free: in the regions they cost 2 ns of setup at placement (P4, trial A).
+- The clock slew reports give register, clock-gate and macro clock pins apart from the tree's
+  buffer and diode pins.
+- The size statement is counted as the size check counts it (run S2).
 
 ### Open
 
+- Release 1.2: the views check failed on R12 at the slow corner (above). The ECO change that
+  answers it has not been through a clean `make signoff`.
+- The sign-off clock-pin slew rose from 58.3 ps (R11) to 112.5 ps (R12), within the 150 ps limit;
+  the cause was not looked into.
+- The southeast macros share one branch since R12 and take their clock 0.15 to 0.19 ns later than
+  in R11, and the MER macro's buffer input sees 0.235 ns at typical (R11 0.105 ns).
+- Four mutants survive. The verification plan gives the argument for each (`doc/verification.rst`,
+  Surviving mutants); no test was found that kills them, and the bench cannot assert the internal
+  properties in the mutants check, which simulates a flattened netlist.
+- A scratch build with every register starting at a random value failed early on the unmodified
+  RTL (verification plan); it has not been examined.
 - Nothing is listed in `signoff/pending`.
-- Hold on paths that start or end at `ctl_clk` is repaired only in the clock tree stage, one corner
-  at a time with 0.15 ns of margin on the placement estimate; the routing stage and the ECO leave
-  those paths out. In run R11 the smallest such slack is the output hold of `s_axil_rdata[16]` in
-  shift mode, +0.015 ns at the fast corner. In run R9 scan links from `ctl_clk` flops missed hold
-  by 0.48 ns after routing (record R9).
-- The four northwest state macros take their clock buffers from one net of the delay chain, up to
-  622 um from its driver; the slew at those buffer inputs is 0.41 ns at typical (0.06 ns at the
-  SRAM clock pins). A repeater near the stack would make the macro clock less sensitive to that
-  wire.
-- The MER fetch register and the bin write logic are not in the pin-channel regions; the ECO
-  works around the SRAM pins they drive or load.
-- Four mutants survive that no port test can tell apart (see the bench's notes).
 
 ## Layout of the repository
 
@@ -117,7 +131,7 @@ KLayout with its Python module, Python 3 with NumPy and pytest, and the IHP SG13
 The test command is `make ci`. It runs the model's tests, the four-state run, `signoff run
 signoff/evm.toml --only lock,design,bench,mutants,coverage`, and the flow through placement with
 `signoff --early`, the floorplan check, the loop report and the scan shift. CI calls it from
-`.ci/run` (about 12 minutes).
+`.ci/run` (about 15 minutes).
 
 | command | what it does |
 |---|---|
