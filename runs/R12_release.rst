@@ -5,8 +5,9 @@ R12: clean run for release 1.2 (not released)
 98d081a, with ``build/`` a link to an empty folder, so every stage from synthesis on was
 built in the run. The sign-off command passed, and one script of the project failed:
 the views check at the slow corner, by 3 ps over its 25 ps tolerance. Release 1.2 was
-therefore not made, and release 1.1 (run R11) stays the signed-off one. Against release 1.1 (run R11, commit 03e77e0) the flow of commit
-cdcae04 changes:
+therefore not made, and release 1.1 (run R11) stays the signed-off one.
+
+Against release 1.1 (run R11, commit 03e77e0) the flow of commit cdcae04 changes:
 
 * paths that start or end at ``ctl_clk`` get hold repair on the global routes, in a
   session of each corner, and in ECO control rounds of one corner and mode, on the

@@ -22,7 +22,7 @@ not applicable: frozen, levels, faults, record`, and every script of the project
 views check at the slow corner. There the slow Liberty model gives the clock-to-output of
 `s_axil_rdata[21]` 28 ps earlier than the layout, against the 25 ps that the check allows, because
 an ECO delay cell drives that pin (record `runs/R12_release.rst`). The ECO now leaves the nets of
-output ports untouched. @@E15@@ A clean `make signoff` of the current commit has not been run.
+output ports untouched. Run E15 repeated the ECO, the final stage and the views on R12's routed database with that change: the views check passed (15 ps slow, 5 ps fast), and so did every sign-off check and project script except the sign-off record, which that checkout compared with release 1.1's figures. E15 is no clean run. A clean `make signoff` of the current commit has not been run.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -93,7 +93,8 @@ agree with sign-off's to the picosecond. Figures come from the records in `runs/
 ### Open
 
 - Release 1.2: the views check failed on R12 at the slow corner (above). The ECO change that
-  answers it has not been through a clean `make signoff`.
+  answers it passed on R12's routed database (run E15) but has not been through a clean
+  `make signoff`, so no `signoff run --release` was made.
 - The sign-off clock-pin slew rose from 58.3 ps (R11) to 112.5 ps (R12), within the 150 ps limit;
   the cause was not looked into.
 - The southeast macros share one branch since R12 and take their clock 0.15 to 0.19 ns later than
