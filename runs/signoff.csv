@@ -6,11 +6,11 @@ evm,core_area_um2,2.96923e+06
 evm,die_area_um2,3.04594e+06
 evm,excepted_endpoints,52
 evm,exceptions,8
-evm,hold_slack_ns,0.024511
+evm,hold_slack_ns,0.024434
 evm,max_delays_ns,8.333
 evm,period_ns,8.333
 evm,power_mw,50.278
 evm,setup_slack_ns,0.066601
 evm,synth_cells,103016
 evm,timed_endpoints,31748
-evm,wire_length_um,3.49044e+06
+evm,wire_length_um,3.49045e+06
