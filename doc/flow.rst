@@ -471,4 +471,4 @@ Each of them runs even when one before it failed and prints PASS or FAIL with th
 line of its log under ``build/evm/checks/``. The target fails at the end if any of
 them failed. ``signoff/evm.toml`` names the files under ``build/evm``, so the target
 refuses any other ``BUILD_DIR``. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off run,
-which then writes its figures to ``runs/signoff.csv`` (runs R6, R11 and R12).
+which then writes its figures to ``runs/signoff.csv`` (runs R6, R11, R12 and R13).

@@ -5,10 +5,10 @@ The chip places one instance of ``evm`` east of the ADC and channelizer. These n
 give what the chip must provide at the macro's boundary. The ports and registers are
 in the interface document, and the function is in the specification.
 
-Release 1.1 (run R11) is the signed-off block. These notes describe run R12, the clean
-run of the current flow (``make signoff`` from a fresh checkout with an empty build
-folder), which passed sign-off and every script of the project but the views check at
-the slow corner (last section). Every measured figure below names the run it comes from (``runs/``), and
+Release 1.2 (run R13) is the signed-off block, and these notes describe it. Run R13 was
+``make signoff`` from a fresh checkout of commit 8f152c3 with an empty build folder, and
+it passed sign-off and every script of the project; ``signoff run --release`` was then
+run on commit de54997, which holds its recorded figures. Every measured figure below names the run it comes from (``runs/``), and
 what was not checked is listed at the end.
 
 Outline and pins
@@ -17,8 +17,8 @@ Outline and pins
 The outline is 2137.5 x 1425 um, 1.5 times as wide as tall. The specification
 (Floorplan) derives it for 54% utilization from the cell area of the frozen RTL, and
 the Makefile sets it with ``DIE_HEIGHT=1425``. Runs R1 and R2 were built on the
-earlier outline of 2205 x 1470 um, and runs R3 to R12 on this one. Releases 1.0, 1.1 and
-1.2 are runs R6, R11 and R12; these notes describe run R12.
+earlier outline of 2205 x 1470 um, and runs R3 to R13 on this one. Releases 1.0, 1.1 and
+1.2 are runs R6, R11 and R13; these notes describe run R13.
 
 The northeast corner holds a keep-out square of 498.75 um (35% of the height) for the
 chip's sampling-clock PLL. The macro has no cell, pin, wire or grid there, and the
@@ -56,7 +56,7 @@ those crossings, with VDD and VSS straps alternating and each net repeating ever
 
 The 3% static drop limit of each rail is the block's own share, from the crossings to
 the cells. The chip's drop down to the crossings adds to it and must be budgeted by
-the chip. Run R12 measured 0.087% (1.04 mV) on VDD and 0.154% (1.85 mV) on VSS in the block, at
+the chip. Run R13 measured 0.087% (1.04 mV) on VDD and 0.154% (1.85 mV) on VSS in the block, at
 50.3 mW on the bench's
 workload.
 
@@ -136,7 +136,7 @@ Test
 ----
 
 Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement.
-Run R12 has 6,181 scan flops in chains of 772 and 773 (run R1 had 5,874, before the
+Run R13 has 6,181 scan flops in chains of 772 and 773 (run R1 had 5,874, before the
 state macros' request registers). The chains
 shift at 25 MHz with these settings:
 
@@ -198,22 +198,19 @@ of both modes, and the same table stands among the documents as the Pin list.
 What was not checked
 --------------------
 
-* Run R12 is the database these notes describe. Its whole sign-off run passed every
+* Run R13 is the database these notes describe. Its whole sign-off run passed every
   check (timing, electrical, clocks, layout, DRC, LVS, IR, power and function), and the
-  project's own scripts passed with it, the floorplan check at 54.7% utilization, except
-  the views check at the slow corner.
-* The views of run R12 were built by ``make signoff`` in a fresh checkout of commit
-  98d081a with an empty build folder, and checked against the final database by
-  ``scripts/check_views.tcl``. The fast view agrees within 10 ps. In the slow view the
-  clock-to-output of ``s_axil_rdata[21]`` is 28 ps earlier than the layout (3.219 against
-  3.247 ns), over the 25 ps that the check allows, because an ECO delay cell drives
-  that pin and the model leaves out its wire to the pin (record R12). That port has
-  7.6 ns of setup slack at the slow corner. The flow has been changed since, and the
-  change has not been through a clean run.
+  project's own scripts passed with it, the floorplan check at 54.7% utilization.
+* The views of run R13 were built by ``make signoff`` in a fresh checkout of commit
+  8f152c3 with an empty build folder, and checked against the final database by
+  ``scripts/check_views.tcl``: the slow view agrees within 15 ps and the fast view
+  within 5 ps (worst at the clock to output of ``s_axil_rdata[0]``). On the final
+  database 88 outputs are driven by their port buffers and the two constant ones,
+  ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, by tie cells; none by a delay cell.
 * The testbench passes on the current RTL and on the synthesized and final netlists
-  (run R12) with a block every 257 cycles.
+  (run R13) with a block every 257 cycles.
 * The SRAMs take their clock 0.5 to 0.6 ns before the registers that write them after
-  the tree stage (flow notes, Clock tree; record R12). The chip sees this only through the block's port timing, which
+  the tree stage (flow notes, Clock tree; record R12, whose tree R13 repeated). The chip sees this only through the block's port timing, which
   the views carry.
 * The views have not been read into a chip-level flow. In particular, the two-cycle
   timing of the AXI4-Lite arcs against ``clk`` and the L of the abstract on the

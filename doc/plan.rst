@@ -590,8 +590,8 @@ fixed height of 1425 um, which is also a sign-off goal (die area at most
 3,046,000 um2). Run R6 (release 1.0) measured 52.7% after placement and 56.8%
 on the final database, 0.997 mm2 of standard cells, 0.057 mm2 of them hold delay
 cells. Run R11 (release 1.1) measured 52.3% after placement and 54.6% on the final
-database. Run R12 (the clean run of the current flow) measured 52.5% after placement and 54.7% on the final
-database, with 0.942 mm2 of standard cells, of which 546 hold delay cells take
+database. Run R13 (release 1.2, a clean run) measured 52.5% after placement and 54.7% on
+the final database, with 0.942 mm2 of standard cells, of which 546 hold delay cells take
 0.009 mm2 (runs/): the tie cells are shared, and the SRAMs take their clock ahead of the
 registers that write them, so that their data inputs need few delay cells for hold. The state macros
 stand in the northwest beside the equalizer, and the MER and bin macros stand in

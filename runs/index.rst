@@ -30,6 +30,7 @@ P4     cdcae04     placement    -0.844   -14.1     -0.698    n/a       n/a    0.
 E14    cdcae04     R9 ECO       +0.101   0.0       +0.050    0         n/a    n/a
 R12    98d081a     final        +0.067   0.0       +0.025    0         0      0.942 mm2
 E15    3193858     R12 ECO      +0.067   0.0       +0.024    0         0      n/a
+R13    8f152c3     final        +0.067   0.0       +0.024    0         0      0.942 mm2
 =====  ==========  ===========  =======  ========  ========  ========  =====  ==========
 
 Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
@@ -38,7 +39,8 @@ Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
 ``R7_area_pass.rst``, ``P3_placement_buffers.rst``, ``C2_tree_stage_trials.rst``, ``R8_scan_reorder.rst``,
 ``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (release 1.1, signed off),
 ``S2_cell_count.rst``, ``P4_region_members.rst``, ``E14_control_rounds_on_R9.rst``,
-``R12_release.rst`` (clean run, sign-off passed, views check failed), ``E15_port_nets.rst``.
-``signoff.csv`` holds the figures of the recorded sign-off run (R12; release 1.1's are in
-the file at its commit). From run R3 on, WNS and hold are sign-off's figures where a
+``R12_release.rst`` (clean run, sign-off passed, views check failed), ``E15_port_nets.rst``,
+``R13_release.rst`` (release 1.2, clean run, signed off).
+``signoff.csv`` holds the figures of the recorded sign-off run (R13, from commit de54997;
+release 1.1's and R12's are in the file at their commits). From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).

@@ -10,56 +10,62 @@ SG13G2 at 120 MHz.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed final database of run R12 (2137.5 x 1425 um): state macros in the
-northwest, MER and bin macros in the southeast, the PLL keep-out in the northeast corner.
+The picture is the routed final database of run R13, release 1.2 (2137.5 x 1425 um): state
+macros in the northwest, MER and bin macros in the southeast, the PLL keep-out in the
+northeast corner.
 
 ## Status
 
-Release 1.1 (run R11, commit 03e77e0) is the signed-off release. Release 1.2 has not been made.
-Its clean run, R12, was `make signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` in a fresh clone of
-commit 98d081a with an empty build folder. The sign-off command ended `SIGNOFF PASS evm: 30 passed;
-not applicable: frozen, levels, faults, record`, and every script of the project passed except the
-views check at the slow corner. There the slow Liberty model gives the clock-to-output of
-`s_axil_rdata[21]` 28 ps earlier than the layout, against the 25 ps that the check allows, because
-an ECO delay cell drives that pin (record `runs/R12_release.rst`). The ECO now leaves the nets of
-output ports untouched. Run E15 repeated the ECO, the final stage and the views on R12's routed database with that change: the views check passed (15 ps slow, 5 ps fast), and so did every sign-off check and project script except the sign-off record, which that checkout compared with release 1.1's figures. E15 is no clean run. A clean `make signoff` of the current commit has not been run.
+Release 1.2 (run R13, figures recorded in commit de54997) is the signed-off release. R13 was
+`make signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8f152c3 with
+`build/` linked to an empty folder, so every stage from synthesis on was built in the run. It
+ended `SIGNOFF PASS evm: 30 passed; not applicable: frozen, levels, faults, record`, and every
+script of the project passed: the four-state run, the scan shift of 8 chains, the floorplan
+check, the loop report and the views check at both corners (15 ps slow, 5 ps fast). `signoff run signoff/evm.toml --release` on de54997 then ended
+`SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults`, with the record at 17 of 17.
+Record: `runs/R13_release.rst`.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 92468d4 | R6 | `SIGNOFF PASS evm: 30 passed`, with utilization (56.8%) open in `signoff/pending`; the floorplan check failed; no release run |
 | 1.1 | 03e77e0, release run on 29cb294 | R11 | `SIGNOFF PASS evm: 31 passed` in `signoff run --release`; every project script passed; stages 1 to 4 taken from run R9 |
-| 1.2 | not made | R12 on 98d081a | `SIGNOFF PASS evm: 30 passed` from a clean checkout; views check failed at the slow corner (28 ps against 25) |
+| 1.2 | de54997 (clean run of 8f152c3) | R13 | `SIGNOFF PASS evm: 31 passed` in `signoff run --release` on de54997; every project script passed; every stage built in the run |
 
-The table gives run R12's figures, from sign-off where it was run (record R12 compares them with
-R11's).
+Run R12 (98d081a), the first clean run for release 1.2, passed sign-off but failed the views
+check at the slow corner (28 ps against 25), because an ECO delay cell drove
+`s_axil_rdata[21]`; the ECO now leaves the nets of output ports untouched (runs R12, E15).
+
+The table gives run R13's figures, from sign-off where it was run; the release run on de54997
+reported the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.067 ns (`u_equalizer/tap_i[38]` to `u_equalizer/fir_product[94]`); recovery +0.227 ns | R12 signoff, 98d081a |
-| hold, slow and fast corners | met | met: +0.125 ns slow, +0.025 ns fast (`clk`), `ctl_clk` +0.344 ns slow and +0.102 ns fast; shift mode +0.052 ns fast | R12 signoff, 98d081a |
-| one-cycle loop paths | positive at both corners | worst setup +0.498 ns slow, worst hold +0.235 ns fast (table below) | R12, 98d081a |
-| clock-pin slew | 150 ps at typical | 112.5 ps (`u_state/cap_eq_a[40]/CLK`; R11 58.3 ps) | R12 signoff, 98d081a |
-| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.516 ns (0.595 allowed), SRAM outputs up to 37.9 fF (64 allowed) | R12 signoff, 98d081a |
-| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R12 signoff, 98d081a |
-| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R12 signoff, 98d081a |
-| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R12 signoff, 98d081a |
-| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants; four mutants survive, argued in the verification plan, and no test kills them | R12 signoff, 98d081a |
-| equivalence, crossings, structure | | pass | R12 signoff, 98d081a |
-| constraints | both modes, every budget | sdc, constrained, exceptions pass | R12 signoff, 98d081a |
-| static IR drop | 3% per rail | 0.087% (1.04 mV) on VDD, 0.154% (1.85 mV) on VSS, fed at the TopMetal2 crossings | R12 signoff, 98d081a |
-| power | | 50.3 mW at typical on the workload | R12 signoff, 98d081a |
-| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R12 signoff, 98d081a |
-| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R12, 98d081a |
-| utilization | 54% after tree and repair | 54.7% final (53% to 55% allowed by the check), 52.5% placed; 0.942 mm2 of cells, 546 hold delay cells | R12, 98d081a |
-| keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R12, 98d081a |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 10 ps of the layout at the fast corner, 28 ps at the slow one (25 allowed: **fails**) | R12, 98d081a |
-| size | about 49,000 cells by the size check's rule (specification, Size) | 48,644 cells (buffers, delay cells and ties aside) in the synthesized netlist, 61,137 placed cells; 103,016 mapped | R12 signoff, 98d081a; run S2 |
+| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.067 ns (`u_equalizer/tap_i[38]` to `u_equalizer/fir_product[94]`); recovery +0.227 ns | R13 signoff |
+| hold, slow and fast corners | met | met: +0.125 ns slow, +0.024 ns fast (`clk`), `ctl_clk` +0.344 ns slow and +0.102 ns fast; shift mode +0.052 ns fast | R13 signoff |
+| one-cycle loop paths | positive at both corners | worst setup +0.498 ns slow, worst hold +0.235 ns fast (table below) | R13 |
+| clock-pin slew | 150 ps at typical | 112.5 ps (`u_state/cap_eq_a[40]/CLK`, a register on an upper net of its gated tree; R11 58.3 ps) | R13 signoff |
+| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.516 ns (0.595 allowed), SRAM outputs up to 37.9 fF (64 allowed) | R13 signoff |
+| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R13 signoff |
+| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R13 signoff |
+| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R13 signoff |
+| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants; four mutants survive, argued in the verification plan, and no test kills them | R13 signoff |
+| equivalence, crossings, structure | | pass | R13 signoff |
+| constraints | both modes, every budget | sdc, constrained, exceptions pass | R13 signoff |
+| static IR drop | 3% per rail | 0.087% (1.04 mV) on VDD, 0.154% (1.85 mV) on VSS, fed at the TopMetal2 crossings | R13 signoff |
+| power | | 50.3 mW at typical on the workload (clock 14.3 mW) | R13 signoff |
+| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R13 signoff |
+| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R13 |
+| utilization | 54% after tree and repair | 54.7% final (53% to 55% allowed by the check), 52.5% placed; 0.942 mm2 of cells, 546 hold delay cells | R13 |
+| keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R13 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 15 ps of the layout at the slow corner and 5 ps at the fast one (25 allowed) | R13 |
+| size | about 49,000 cells by the size check's rule (specification, Size) | 48,644 cells (buffers, delay cells and ties aside) in the synthesized netlist, 61,137 placed cells; 103,016 mapped | R13 signoff; run S2 |
 
-The flow runs at a fixed thread count, and R12's placement and tree stage at ten threads repeated
-trial B of run P4, made at eight, to the last digit. The flow's one-corner figures after the ECO
-agree with sign-off's to the picosecond. Figures come from the records in `runs/`.
+All R13 figures are from commit 8f152c3's flow, recorded in de54997. The flow runs at a fixed
+thread count: R13 repeated R12's stages 1 to 6 and E15's ECO line for line at ten threads.
+The flow's one-corner figures after the ECO agree with sign-off's to the picosecond. Figures
+come from the records in `runs/`.
 
-### Loop paths (run R12, final database, extracted parasitics)
+### Loop paths (run R13, final database, extracted parasitics)
 
 | group | setup slow ns | hold slow ns | setup fast ns | hold fast ns |
 |---|---|---|---|---|
@@ -88,15 +94,17 @@ agree with sign-off's to the picosecond. Figures come from the records in `runs/
   write registers stay free: in the regions they cost 2 ns of setup at placement (P4, trial A).
 - The clock slew reports give register, clock-gate and macro clock pins apart from the tree's
   buffer and diode pins.
+- Every ECO round leaves the nets of output ports untouched, so hold delay cells go ahead of
+  the port buffers and the Liberty views keep within 25 ps of the layout (runs R12, E15).
 - The size statement is counted as the size check counts it (run S2).
+- The clock-pin slew rise since R11 is traced to one register on an upper tree net (R13).
 
 ### Open
 
-- Release 1.2: the views check failed on R12 at the slow corner (above). The ECO change that
-  answers it passed on R12's routed database (run E15) but has not been through a clean
-  `make signoff`, so no `signoff run --release` was made.
-- The sign-off clock-pin slew rose from 58.3 ps (R11) to 112.5 ps (R12), within the 150 ps limit;
-  the cause was not looked into.
+- The sign-off clock-pin slew is 112.5 ps (R11 58.3 ps), within the 150 ps limit. The cause
+  is one register, `u_state/cap_eq_a[40]`, which the tree builder hangs on an upper net of
+  the gated `u_state/capture_clk` tree, and which the tree stage's split of long nets then
+  gives a buffer that drives 219 um (record R13). No fix was tried.
 - The southeast macros share one branch since R12 and take their clock 0.15 to 0.19 ns later than
   in R11, and the MER macro's buffer input sees 0.235 ns at typical (R11 0.105 ns).
 - Four mutants survive. The verification plan gives the argument for each (`doc/verification.rst`,
