@@ -126,7 +126,7 @@ The slack figures come from the ``slack (`` lines of sign-off's setup and hold r
 equalizer (``u_equalizer/tap_i[38]`` to ``u_equalizer/fir_product[94]``), and the worst
 hold path at the fast corner is on a ``clk`` path in the functional mode. The delay cells
 were counted as ``sg13g2_dlygate`` instances in the hand-off netlist (546 in R12, E15 and
-R13). The paths through the logic that F11 moved, the northwest macro buffers and the
+R13). The paths through the MER and bin logic moved into the pin-channel regions, the northwest macro buffers and the
 macro clock pins are as in record R12, since stages 1 to 6 are identical.
 
 Clock-pin slew
