@@ -78,8 +78,10 @@ checkout at commit de54997, on the build folder of the run (22 minutes 47 second
    SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults
 
 The release run compared the figures with ``runs/signoff.csv`` of de54997 (17 of 17).
-It left out the kit's extra DRC rules, as it does above 10,000 cells; the ``make signoff``
-run above ran them, with the main deck, and both passed (862 rules, 0 violations).
+It ran 590 KLayout rules and left out the kit's extra rules, as it does above 10,000
+cells; the ``make signoff`` run above ran 862 rules, the extra ones included, and both
+passed with no marker. Both runs note that density was not checked, and that the SRAMs
+are black boxes, not checked inside.
 
 Before and after
 ----------------
