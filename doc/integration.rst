@@ -217,5 +217,7 @@ What was not checked
   ``OVERLAP`` layer were not tried in a chip's tools.
 * Only the ``shift`` mode is timed for test. Capture with ``scan_en`` low and
   ``scan_mode`` high has no constraints.
+* Sign-off's DRC reports that density was not checked, and it checks the SRAMs as black
+  boxes (record R13). The flow places filler cells and draws no metal or active fill.
 * The static drop figure assumes the chip's TopMetal2 straps at the pitch above. The
   chip's own drop was not analysed.

@@ -53,7 +53,7 @@ reported the same figures.
 | constraints | both modes, every budget | sdc, constrained, exceptions pass | R13 signoff |
 | static IR drop | 3% per rail | 0.087% (1.04 mV) on VDD, 0.154% (1.85 mV) on VSS, fed at the TopMetal2 crossings | R13 signoff |
 | power | | 50.3 mW at typical on the workload (clock 14.3 mW) | R13 signoff |
-| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules), LVS pass | R13 signoff |
+| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules; the release run ran 590, the kit's extra rules left out); density was not checked by sign-off; LVS pass, SRAMs as black boxes | R13 signoff |
 | outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R13 |
 | utilization | 54% after tree and repair | 54.7% final (53% to 55% allowed by the check), 52.5% placed; 0.942 mm2 of cells, 546 hold delay cells | R13 |
 | keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R13 |
