@@ -219,9 +219,37 @@ In one of these scratch builds every register also started at a random value
 RTL then failed 4 ns into the run: assertions of ``evm_stats`` fired, the bench
 reported the AXI4-Lite ready high during a control reset at cycle 4, and with seed 2
 a MER read in ``reset_ctl`` and ``power_on`` returned ``00c5b0c5`` where ``001fa40f``
-was expected. That build used the kit's SRAM models rather than the sign-off
-command's, so the failure may come from the build. It has not been examined, and it
-stays open.
+was expected.
+
+A later scratch build of the same kind, with seeds 1 to 12, traced all three to the
+simulator's event model. Each reset synchronizer's stages start at a random value, and
+where the last stage starts low, the internal reset (``core_reset_n`` or
+``ctl_reset_n``) is low from time zero and never falls. Verilator runs an
+asynchronous reset branch only on a falling edge or a clock edge, so registers on
+clocks that are stopped or gated off during reset keep their random start:
+
+* ``read_ready_q`` in ``evm_regs`` starts high, and ``ctl_clk`` does not run while both
+  resets are low, so the ready is high during the control reset.
+* The MER registers of ``evm_stats`` (``mer_live_q``, ``mer_carrier_q``, the sums and
+  the count) sit on a gated clock and stayed at live 1 and carrier 48 with seed 2. The
+  first token after the sweep wrote that word back, and carrier 48's read returned it.
+* ``token_q``, ``add_symbol_q`` and ``issue_symbol_q`` keep random values until the first
+  ``clk`` edge, and the ``evm_stats`` assertions, which are not qualified by the reset
+  and tolerate unknown values but not random ones, fire there.
+
+Silicon clears these registers by the level of the reset, as the specification
+(Clocks and resets) requires. In a control build that held the synchronizers' stages
+at their released value until 0.5 ns, so that the internal resets fell at 1 ns with
+the ports, every run passed (22 runs with seeds 1 and 2, 30 with seeds 3 to 12 on
+``power_on``, ``reset_ctl`` and ``reset_core``). With that control the SRAMs also
+started random and read zero after the sweeps, and no SRAM read before a sweep was
+seen. We therefore count the failure as a property of the simulation, not of the
+design. Sign-off's gate simulations start the synthesized and final netlists from
+random values and from ones, and pass (run R13). Two weaknesses stay listed: the
+``evm_stats`` assertions are not qualified by the reset, and the RTL runs of the bench
+start every register at zero, so at RTL they cannot show a register that the reset
+fails to clear. No four-state run was made of these
+cases, and seeds beyond 12 were not tried.
 
 Own checks
 ----------

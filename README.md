@@ -111,7 +111,9 @@ come from the records in `runs/`.
   Surviving mutants); no test was found that kills them, and the bench cannot assert the internal
   properties in the mutants check, which simulates a flattened netlist.
 - A scratch build with every register starting at a random value failed early on the unmodified
-  RTL (verification plan); it has not been examined.
+  RTL. The failures come from the simulator, where an internal reset that is low from time zero
+  never falls, and pass once it does (verification plan). The `evm_stats` assertions are not
+  qualified by the reset, and the RTL runs start every register at zero; both stay listed.
 - Nothing is listed in `signoff/pending`.
 
 ## Layout of the repository
