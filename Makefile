@@ -151,37 +151,122 @@ early: $(BUILD_DIR)/4_place.odb
 ci:
 	python3 -m pytest -q model
 	$(MAKE) xcheck
+	$(MAKE) eco-src
+	python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/src/model
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
 	signoff run signoff/evm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci-function
+	signoff run signoff/evm_rev02.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/ci-rev02
 
 ci-flow: check early scan-sim
 
+# REVISION 02
+# A functional ECO on release 1.2's final database. eco/rev02.patch applies to a copy of the RTL, model, bench and
+# cases, the copy is synthesized as the release was, eco/cones.py finds the registers whose next state changed and
+# writes their new fan-in cones, and eco/apply.tcl copies them into the release's database.
+ECO_DIR := build/eco
+ECO_PATCH := eco/rev02.patch
+ECO_SOURCES := $(shell find model tb tests/cases -type f -not -path '*__pycache__*' | sort)
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_VIEWS := $(ECO_DIR)/views
+
+.PHONY: eco-src eco-synth eco-cones eco-apply eco-final eco-views eco-signoff
+eco-src: $(ECO_DIR)/src.stamp
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-cones: $(ECO_DIR)/cones.tcl
+eco-apply: $(ECO_DIR)/7_eco.odb
+eco-final: $(ECO_DIR)/8_final.odb
+eco-views: $(ECO_VIEWS)/evm.lef
+
+$(ECO_DIR)/src.inputs: FORCE
+	$(call record_inputs,$(ECO_PATCH) scripts/eco_source.sh $(RTL_FILES) $(ECO_SOURCES))
+$(ECO_DIR)/src.stamp: $(ECO_DIR)/src.inputs
+	scripts/eco_source.sh $(ECO_PATCH) $(ECO_DIR)/src
+	@touch $@
+
+$(ECO_DIR)/1_synth.inputs: $(ECO_DIR)/src.stamp FORCE
+	$(call record_inputs,$(ECO_RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script,$(ECO_RTL_FILES))
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.inputs
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c $(FLOW_DIR)/synth.tcl,$(ECO_DIR)/1_synth.log)
+
+$(ECO_DIR)/cones.inputs: $(ECO_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v FORCE
+	$(call record_inputs,$(ECO_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v eco/netlists.tcl eco/cones.py)
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.inputs
+	$(call run_stage,ECO_DIR=$(ECO_DIR) RELEASE_NETLIST=$(BUILD_DIR)/1_synth.v yosys -c eco/netlists.tcl,$(ECO_DIR)/netlists.log)
+	python3 eco/cones.py $(SLOW_LIB) $(ECO_DIR)/release_netlist.json $(ECO_DIR)/revision_netlist.json $@ $(ECO_DIR)/cones.txt
+
+# The copied cones are placed with every start cell locked and routed incrementally, and the result is extracted
+# and timed one corner and mode a session
+$(ECO_DIR)/7_eco.inputs: $(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb FORCE
+	$(call record_inputs,$(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb $(COMMON) eco/apply.tcl)
+$(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco.inputs
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) RELEASE_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) eco/apply.tcl,$(ECO_DIR)/7_eco.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) ECO_STAGE=7_eco $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl,$(ECO_DIR)/7_eco_extract.log)
+	@for mode in func shift; do for corner in slow fast; do \
+	  log=$(ECO_DIR)/7_eco_timing_$${mode}_$$corner.log; \
+	  BUILD_DIR=$(ECO_DIR) ECO_STAGE=7_eco ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  grep '^eco' $$log; \
+	done; done
+	@test -f $@
+
+$(ECO_DIR)/8_final.inputs: $(ECO_DIR)/7_eco.odb FORCE
+	$(call record_inputs,$< $(COMMON) $(FLOW_DIR)/final.tcl)
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/8_final.inputs
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/final.tcl,$(ECO_DIR)/8_final.log)
+	@test -f $@
+
+$(ECO_DIR)/views.inputs: $(ECO_DIR)/8_final.odb FORCE
+	$(call record_inputs,$< $(COMMON) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl scripts/pin_list.tcl)
+$(ECO_VIEWS)/evm.lef: $(ECO_DIR)/views.inputs
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/views.tcl,$(ECO_DIR)/views.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/views.tcl,$(ECO_DIR)/views_slow.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/views.tcl,$(ECO_DIR)/views_fast.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) PIN_FILES="$(ECO_VIEWS)/evm_pins.csv $(ECO_VIEWS)/evm_pins.rst" $(OPENROAD) scripts/pin_list.tcl,$(ECO_DIR)/pin_list.log)
+
 # SIGN-OFF
-# Every stage to the views, the feed points and then the command and the project's own checks on the final
-# database. Each check runs even when one before it failed, and the target fails at the end if any did.
-# signoff/evm.toml names the files under build/evm, so no other build folder can be signed off. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# Every stage to the views for release 1.2 and for revision 02, the feed points, then both sign-off runs side by
+# side and the project's own checks on both final databases. Each check runs even when one before it failed, and the
+# target fails at the end if any did. Release 1.2's run is compared with its recorded figures, and
+# SIGNOFF_FLAGS=--record writes revision 02's figures to runs/signoff.csv. signoff/evm.toml names the files under
+# build/evm, so no other build folder can be signed off.
 CHECKS := $(BUILD_DIR)/checks
+ECO_CHECKS := $(ECO_DIR)/checks
 SIGNOFF_FLAGS ?=
-signoff: $(VIEWS)/evm.lef power-sources
+SIGNOFF_JOBS ?= 7
+signoff: $(VIEWS)/evm.lef $(ECO_VIEWS)/evm.lef power-sources
 	@test "$(BUILD_DIR)" = build/evm || { echo "signoff/evm.toml reads build/evm, not $(BUILD_DIR)"; exit 1; }
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(CHECKS) $(ECO_CHECKS)
 	@failed=""; \
 	check() { \
-	  name=$$1; shift; \
-	  if "$$@" > $(CHECKS)/$$name.log 2>&1; then echo "PASS $$name: $$(tail -n 1 $(CHECKS)/$$name.log)"; \
-	  else echo "FAIL $$name: $$(tail -n 1 $(CHECKS)/$$name.log)"; failed="$$failed $$name"; fi; \
+	  name=$$1; log=$$2; shift 2; \
+	  if "$$@" > $$log 2>&1; then echo "PASS $$name: $$(tail -n 1 $$log)"; \
+	  else echo "FAIL $$name: $$(tail -n 1 $$log)"; failed="$$failed $$name"; fi; \
 	}; \
-	check signoff signoff run signoff/evm.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS); \
-	check xcheck $(XCHECK); \
-	check scan-sim scripts/scan_shift.sh $(BUILD_DIR)/8_final.odb build/scan; \
-	check floorplan env CHECK_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
-	check loops env LOOP_STAGE=8_final $(OPENROAD) scripts/report_loops.tcl; \
-	check views-slow env CHECK_CORNER=slow $(OPENROAD) scripts/check_views.tcl; \
-	check views-fast env CHECK_CORNER=fast $(OPENROAD) scripts/check_views.tcl; \
-	echo "logs in $(CHECKS)"; \
+	verdict() { \
+	  name=$$1; log=$$2; \
+	  if wait $$3; then echo "PASS $$name: $$(tail -n 1 $$log)"; \
+	  else echo "FAIL $$name: $$(tail -n 1 $$log)"; failed="$$failed $$name"; fi; \
+	}; \
+	signoff run signoff/evm.toml -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff.log 2>&1 & release_run=$$!; \
+	signoff run signoff/evm_rev02.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_CHECKS)/signoff.log 2>&1 & eco_run=$$!; \
+	check xcheck $(CHECKS)/xcheck.log $(XCHECK); \
+	check scan-sim $(CHECKS)/scan-sim.log scripts/scan_shift.sh $(BUILD_DIR)/8_final.odb build/scan; \
+	check floorplan $(CHECKS)/floorplan.log env CHECK_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	check loops $(CHECKS)/loops.log env LOOP_STAGE=8_final $(OPENROAD) scripts/report_loops.tcl; \
+	check views-slow $(CHECKS)/views-slow.log env CHECK_CORNER=slow $(OPENROAD) scripts/check_views.tcl; \
+	check views-fast $(CHECKS)/views-fast.log env CHECK_CORNER=fast $(OPENROAD) scripts/check_views.tcl; \
+	check rev02-xcheck $(ECO_CHECKS)/xcheck.log scripts/run_xcheck.sh $(ECO_DIR)/src/rtl $(ECO_DIR)/xcheck $(ECO_DIR)/src/tb; \
+	check rev02-scan-sim $(ECO_CHECKS)/scan-sim.log scripts/scan_shift.sh $(ECO_DIR)/8_final.odb $(ECO_DIR)/scan; \
+	check rev02-floorplan $(ECO_CHECKS)/floorplan.log env BUILD_DIR=$(ECO_DIR) CHECK_DB=$(ECO_DIR)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	check rev02-loops $(ECO_CHECKS)/loops.log env BUILD_DIR=$(ECO_DIR) LOOP_STAGE=8_final $(OPENROAD) scripts/report_loops.tcl; \
+	check rev02-views-slow $(ECO_CHECKS)/views-slow.log env BUILD_DIR=$(ECO_DIR) CHECK_CORNER=slow $(OPENROAD) scripts/check_views.tcl; \
+	check rev02-views-fast $(ECO_CHECKS)/views-fast.log env BUILD_DIR=$(ECO_DIR) CHECK_CORNER=fast $(OPENROAD) scripts/check_views.tcl; \
+	check rev02-compare-views $(ECO_CHECKS)/compare-views.log python3 scripts/compare_views.py $(VIEWS) $(ECO_VIEWS) $(ECO_CHECKS)/compare_views.txt; \
+	verdict signoff $(CHECKS)/signoff.log $$release_run; \
+	verdict rev02-signoff $(ECO_CHECKS)/signoff.log $$eco_run; \
+	echo "logs in $(CHECKS) and $(ECO_CHECKS)"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
 
 # Feed points of the static drop analysis, from the grid of the layout

@@ -62,13 +62,14 @@ Byte addresses. RW registers reset to 0 on a control reset unless stated.
 ======  ===============  ====  =================================================
 offset  name             type  fields
 ======  ===============  ====  =================================================
-0x000   ID               RO    0x45564D01
+0x000   ID               RO    0x45564D02
 0x004   STATUS           RO    0: core busy (core reset or sweep), 1: control
                                isolation seen by the core (always 0 when read)
 0x008   BLOCK_COUNT      RO    15:0 blocks with a token, 31:16 blocks discarded
-                               (carrier disabled); both wrap, core reset clears
+                               (carrier disabled); each holds at 0xFFFF, core
+                               reset clears
 0x00C   MALFORMED_COUNT  RO    15:0 beats discarded after a forced block end;
-                               wraps, core reset clears
+                               holds at 0xFFFF, core reset clears
 0x010   ENABLE_LO        RW    carrier enable bits, carriers 0 to 31
 0x014   ENABLE_HI        RW    carriers 32 to 63
 0x018   PROFILE_SEL0     RW    2 bits a carrier, carrier 16j+i in bits 2i+1:2i,
@@ -115,6 +116,19 @@ offset  name         fields
                      28:24 CARRIER_KF
 0x1C    GAINS1       4:0 EQ_SHIFT_CMA, 12:8 EQ_SHIFT_DD
 ======  ===========  ====================================================
+
+Status counters
+---------------
+
+The three counters of BLOCK_COUNT and MALFORMED_COUNT are kept in the core. Each
+adds one for every block or beat of its kind and stops at 0xFFFF, where it stays
+until a core reset clears it. A control reset leaves them as they are. A host that
+polls them slowly therefore reads 0xFFFF once a count has reached its limit, never a
+small value after a wrap.
+
+This is revision 02 of the register map. Revision 01, the RTL of release 1.2, reads
+ID 0x45564D01, and its three counters wrap from 0xFFFF to 0. The two revisions differ
+in nothing else at the ports.
 
 Host reads of sums and bins
 ---------------------------

@@ -108,6 +108,9 @@ reset_ctl          control reset alone in mid-block with requests held through i
 power_on           each reset released first at power-on, then an AXI4-Lite access (R7)
 =================  ========================================================================
 
+Revision 02 adds a twelfth run, ``saturate``, which is described under Revision 02
+below.
+
 The AXI4-Lite host of the testbench runs on ``clk`` and uses only ``ctl_phase``
 (R5). Every run also checks the port rules: at most one accepted beat every two
 cycles, at most one output beat in four, no unknown output after reset, and every
@@ -283,6 +286,16 @@ the traced length of chain ``i``. Note that a shift alone cannot see two flops o
 chain in swapped order, because the chain is still a shift register of the same
 length.
 
+``scripts/compare_views.py`` compares the hand-off views of an ECO release with those of
+the release it was made from, the abstract shape by shape and the pin list row by row,
+and lists every Liberty arc whose largest table change exceeds 1 ps with its old and new
+values. It exits with status 1 on a difference of the abstract or the pin list, or on a
+Liberty pin, arc or table index that changed or exists on one side only, and with status
+2 when a file is missing or cannot be parsed, while moved arcs alone do not fail. On the
+views of run R12 against those of run R13 it exited with status 0, and 48 arcs moved at
+the slow corner and 2 at the fast one, the largest being the clock to output of
+``s_axil_rdata[21]`` (+72.25 ps slow, +24.83 ps fast).
+
 On the RTL, ``make xcheck`` prints ``XCHECK PASS 701 cycles, 10 output beats`` in
 2 s. On a placed database of the frozen RTL, with 8 chains of 734 and 735 flops,
 ``scripts/scan_shift.sh`` prints ``SCAN PASS 8 chains`` with 799 bits through every
@@ -307,6 +320,12 @@ check                 bad input                               failure
                       ``ctl_phase`` in the stream-out group   func constraints``, exit status 1
 ``check_views``       the slow Liberty checked against the    333 arcs off by up to 4.2 ns, exit status 1
                       fast corner
+``compare_views``     views of run R13 with the rectangle     ``PIN clk lost Metal3 RECT 0 802.94 0.72 803.14``
+                      of ``clk`` in the abstract moved up by  and ``gained ... 803.94 0.72 804.14``, then
+                      1 um                                    ``compare views: FAIL LEF 2 differences``, exit
+                                                              status 1
+``compare_views``     views of run R13 with the slow Liberty  ``compare views: ERROR .../evm_slow.lib line 2324:
+                      view cut off at 80,000 bytes            the string is not closed``, exit status 2
 ====================  ======================================  =====================================================
 
 The bad inputs were run with the scripts as they stand, on a copy of the RTL and on an
@@ -322,3 +341,112 @@ to the floorplan and scan targets (outline ratio, keep-out blockages, pin edges,
 macro orientations, eight chains, routing layers), and ``scripts/report_loops.tcl``,
 which reports the one-cycle loop registers on their own at both corners. The final
 database of run R1 passes ``make scan-sim`` as well.
+
+Revision 02
+-----------
+
+Revision 02 changes the status counters and the ID (interface document, Status
+counters) and leaves the release sources as they are. Its RTL, model, benches and
+cases are the release files patched by ``eco/rev02.patch``, which
+``scripts/eco_source.sh`` applies to a copy in ``build/eco/src``, and
+``eco/design.json`` names that copy. The bench of revision 02 is therefore the
+release bench patched by ``eco/rev02.patch``. Besides the two RTL changes, the patch
+holds:
+
+* the model with ID 0x45564D02 and the three counters held at 0xFFFF, and tests in
+  ``model/test_model.py`` that read the ID and drive each counter past its limit,
+  clear it by a core reset and count again,
+* the cases ``malformed``, ``reset_traffic`` and ``reset_ctl_traffic``, written again
+  by ``model/make_cases.py``. Only their ID read changed. No case comes near a counter
+  limit (the most blocks in one case are 268, in ``decisions``), so no other line of
+  any case moved,
+* the ID in ``tb/evm_tb.sv`` and ``tb/evm_xcheck_tb.sv``, and the ``saturate`` run.
+
+``saturate`` reads no case files. It drives the counters at the ports with carrier 9
+enabled and carrier 10 disabled, and fails on any output beat, since a one-beat block
+yields no symbol. Each pair of reads follows an idle input:
+
+====  ===========================================================  ===========  ===============
+step  stimulus                                                     BLOCK_COUNT  MALFORMED_COUNT
+====  ===========================================================  ===========  ===============
+1     65,535 one-beat blocks of carrier 9, then 65,535 of          0xFFFFFFFF   0x00000000
+      carrier 10
+2     two more blocks of each                                      0xFFFFFFFF   0x00000000
+3     128 beats of carrier 10 without TLAST, which end a block,    0xFFFFFFFF   0x0000FFFF
+      and 65,535 beats after them
+4     two more beats, the last with TLAST                          0xFFFFFFFF   0x0000FFFF
+5     core reset for 8 cycles, then the end of the sweep           0x00000000   0x00000000
+6     one block of carrier 9                                       0x00000001   0x00000000
+7     128 beats of carrier 10 without TLAST and one with TLAST     0x00010001   0x00000001
+====  ===========================================================  ===========  ===============
+
+Only one token is ever between the input and the stats unit, so a block with a token
+starts no sooner than the token of the block before it arrives there. In a scratch
+build of the bench, 256 blocks of each length from 1 to 6 beats were sent, of one
+carrier and of two in turn, and in every case each block after the first few took
+32 cycles. One-beat blocks are therefore as fast as any, and the shortest to send.
+Discarded blocks and malformed beats go at the port's limit of one beat in two
+cycles. The run takes 2,362,506 cycles, 89% of them for the blocks with a token.
+
+The figures come from two runs on the sources as patched. The function checks were
+``signoff run signoff/evm_rev02.toml --only lock,design,bench,coverage,mutants -j 4``.
+The gate simulation (``--only gatesim -j 4``) used a configuration outside the
+repository. It was the same as ``signoff/evm_rev02.toml`` but took the release's
+``build/evm/8_final.odb`` as its database, because revision 02 had no routed database
+yet, and its design file kept only the ``workload`` and ``saturate`` runs:
+
+==========================================  ================  ================================
+figure                                      value             run
+==========================================  ================  ================================
+cycles a block with a token                 32.01             function checks, bench
+cycles of the run                           2,362,506         function checks, bench
+RTL wall time of ``saturate``               25.2 s            function checks, bench
+RTL wall time of all twelve runs            27.9 s            function checks, bench
+gate-level wall time, synthesized netlist   113 to 176 s      gate simulation, four starts
+gate-level wall time of ``workload``        3.2 to 7.4 s      gate simulation, eight runs
+==========================================  ================  ================================
+
+The machine was shared, so wall times vary. An earlier bench check of the same
+stimulus took 16.1 s for ``saturate`` (19.3 s for all twelve runs), and a scratch
+build 26.9 s. At gate level ``saturate`` takes about 20 times as long as
+``workload``. The run passed on the synthesized netlist of revision 02
+(``build/eco/1_synth.v``) from all four starts. On the release's final netlist,
+whose counters wrap, it failed from all four starts at step 2 with ``BENCH FAIL
+BLOCK_COUNT after two blocks of each kind more: read of 008 gave 00010001``, which
+was expected.
+
+The function checks passed. All twelve runs passed, and coverage reached 98.5% of
+lines (1769 of 1796) and 96.8% of branches (894 of 924), both arms of each of the
+three limit tests included. The mutants check caught 28 of the 30 mutants drawn over
+all modules (93.3%, bar 85%) and 18 of the 20 in control logic (90%, bar 70%). Its
+survivors are the four of the release, mutants 5, 18, 95 and 99 under Surviving
+mutants, with the same arguments. The model tests (``python3 -m pytest -q
+build/eco/src/model``) passed, 18 of 18, and ``scripts/run_xcheck.sh`` with the
+patched RTL and bench printed ``XCHECK PASS 701 cycles, 10 output beats``.
+
+The check drew no mutant in the three limit tests of ``evm_input``. Each test was
+therefore removed by hand in a copy of the patched RTL, with the counter left to wrap
+as in revision 01, and ``saturate`` was run on it. The bench was built with the options of the
+bench check, the RTL files in the order of ``eco/design.json``:
+
+.. code-block:: text
+
+   verilator --timing --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique \
+       --x-assign unique --cc --main --exe --build --top-module evm_tb -o bench \
+       SRAM_MODELS COPY/rtl/FILES build/eco/src/tb/evm_tb.sv
+   obj_dir/bench +verilator+seed+1 +test=saturate +cases=build/eco/src/tests/cases \
+       +period_ns=8.333
+
+===================  ========================================================================
+limit test removed   failure
+===================  ========================================================================
+``block_count``      ``BENCH FAIL BLOCK_COUNT after two blocks of each kind more: read of 008
+                     gave ffff0001 response 0, expected ffffffff under mask ffffffff``
+``discard_count``    ``BENCH FAIL BLOCK_COUNT after two blocks of each kind more: read of 008
+                     gave 0001ffff response 0, expected ffffffff under mask ffffffff``
+``malformed_count``  ``BENCH FAIL MALFORMED_COUNT after two malformed beats more: read of 00c
+                     gave 00000001 response 0, expected 0000ffff under mask ffffffff``
+===================  ========================================================================
+
+No other run reaches a limit, so ``saturate`` is the only run that tells the two
+revisions apart by their counters.

@@ -3,6 +3,7 @@ set -euo pipefail
 
 rtl_dir=${1:-rtl}
 out_dir=${2:-build/xcheck}
+tb_dir=${3:-tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out_dir"
 
@@ -25,7 +26,7 @@ yosys -q -l "$out_dir/elaborate.log" -p "
 # FUNCTIONAL selects the SRAM models without timing checks. Icarus prints a
 # "sorry" for every edge-sensitive ifnone path of the cell models, which it ignores.
 iverilog -g2012 -DFUNCTIONAL -s evm_xcheck_tb -o "$out_dir/xcheck.vvp" \
-  tb/evm_xcheck_tb.sv "$out_dir/evm_elaborated.v" \
+  "$tb_dir/evm_xcheck_tb.sv" "$out_dir/evm_elaborated.v" \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -1,0 +1,264 @@
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_db $::env(RELEASE_DB)
+read_constraints
+source $build/cones.tcl
+set block [ord::get_db_block]
+set prefix rev02_
+
+# Names in the database escape the hierarchy separator and the bit brackets of the flat netlist
+proc db_name {name} {
+  string map {/ \\/ [ \\[ ] \\]} $name
+}
+
+proc db_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "cell $name is not in the database"
+  }
+  return $inst
+}
+
+proc input_loads {net} {
+  lmap term [$net getITerms] {
+    if {![$term isInputSignal] || [[[$term getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set term
+  }
+}
+
+# An input port reaches the logic through its port buffer and any hold delay cells. A new load joins the first net
+# behind that chain, so that the port keeps one buffer and the chain keeps its delay.
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "port $name is not in the database"
+  }
+  set net [$port getNet]
+  while {1} {
+    set loads [input_loads $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm X] getNet]
+  }
+  return $net
+}
+
+proc new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc source_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    new { return [new_net $name] }
+    port { return [port_net $name] }
+    inst {
+      set net [[[db_inst $name] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "pin $name/$pin has no net"
+      }
+      return $net
+    }
+  }
+  error "unknown reference $reference"
+}
+
+# STATE BEFORE THE EDITS
+# The fill is taken out, as in the release's ECO stage. Every net whose pins change, or whose cells move, loses its
+# wires and is routed again.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+
+proc net_terminals {} {
+  set terminals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+set before [net_terminals]
+set start_cells {}
+set file [open $build/7_eco_start.txt w]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  puts $file [$inst getName]
+}
+close $file
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental
+
+# NEW CONES
+set new_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect [source_net [lrange $pin 1 end]]
+  }
+  lappend new_cells $inst
+}
+
+set old_nets {}
+foreach entry $eco_roots {
+  lassign $entry register reference
+  set term [[db_inst $register] findITerm D]
+  lappend old_nets [[$term getNet] getName]
+  $term disconnect
+  $term connect [source_net $reference]
+}
+puts "eco: [llength $new_cells] cells of the new cones, [llength $eco_roots] registers reconnected"
+
+# SWEEP
+# Gates whose outputs no longer reach a load are removed, with the antenna diodes on their nets, until none is left.
+# Registers, clock gates and macros stay. Nets are queued by name, since one can be queued twice and be gone by then.
+set removed {}
+set queue $old_nets
+while {[llength $queue]} {
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [llength [input_loads $net]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(dfr|sdf|dll|slgcp|lgcp)} [[$inst getMaster] getName]]} continue
+    set outputs [lmap term [$inst getITerms] {if {[$term isOutputSignal]} {set term} else continue}]
+    if {[llength $outputs] != 1} continue
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend queue [[$term getNet] getName]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+set removed [lsort -unique $removed]
+puts "eco: [llength $removed] cells swept"
+set file [open $build/7_eco_removed.txt w]
+puts $file [join $removed \n]
+close $file
+
+# PLACEMENT
+# A new cell starts at the mean place of the cells it connects, found by relaxation from the fixed start cells.
+# Every start cell is locked, so that legalization moves only the new cells.
+set position {}
+foreach inst $new_cells {
+  dict set position [$inst getName] [list 0 0 0]
+}
+proc term_center {term} {
+  set box [[$term getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+for {set round 0} {$round < 30} {incr round} {
+  set next {}
+  foreach inst $new_cells {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        set name [$other_inst getName]
+        if {[dict exists $position $name]} {
+          lassign [dict get $position $name] other_x other_y known
+          if {!$known} continue
+        } else {
+          lassign [term_center $other] other_x other_y
+        }
+        set x [expr {$x + $other_x}]
+        set y [expr {$y + $other_y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set next [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}] 1]
+    } else {
+      dict set next [$inst getName] [dict get $position [$inst getName]]
+    }
+  }
+  set position $next
+}
+foreach inst $new_cells {
+  lassign [dict get $position [$inst getName]] x y known
+  if {!$known} {
+    error "new cell [$inst getName] connects to no placed cell"
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [dict get $start_cells [$inst getName]]
+}
+
+check_placement -verbose
+
+# ROUTING
+set touched 0
+set after [net_terminals]
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
+detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Rerouted nets can break an antenna rule again. They get diodes and another routing pass, for at most three rounds.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# The fill that the release placed is listed for eco/fill.tcl
+set file [open $build/7_eco_fill.txt w]
+foreach entry $fill {
+  puts $file $entry
+}
+close $file
+save_checkpoint 7_eco_routed
