@@ -197,12 +197,14 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.inputs
 	$(call run_stage,ECO_DIR=$(ECO_DIR) RELEASE_NETLIST=$(BUILD_DIR)/1_synth.v yosys -c eco/netlists.tcl,$(ECO_DIR)/netlists.log)
 	python3 eco/cones.py $(SLOW_LIB) $(ECO_DIR)/release_netlist.json $(ECO_DIR)/revision_netlist.json $@ $(ECO_DIR)/cones.txt
 
-# The copied cones are placed with every start cell locked and routed incrementally, and the result is extracted
-# and timed one corner and mode a session
+# The copied cones are placed and repaired with every start cell locked, routed incrementally and filled, and the
+# result is extracted and timed one corner and mode a session
 $(ECO_DIR)/7_eco.inputs: $(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb FORCE
-	$(call record_inputs,$(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb $(COMMON) eco/apply.tcl)
+	$(call record_inputs,$(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb $(COMMON) eco/apply.tcl eco/route.tcl eco/fill.tcl)
 $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco.inputs
-	$(call run_stage,BUILD_DIR=$(ECO_DIR) RELEASE_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) eco/apply.tcl,$(ECO_DIR)/7_eco.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) TIMING_CORNER=slow RELEASE_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) eco/apply.tcl,$(ECO_DIR)/7_eco.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/route.tcl,$(ECO_DIR)/7_eco_route.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/fill.tcl,$(ECO_DIR)/7_eco_fill.log)
 	$(call run_stage,BUILD_DIR=$(ECO_DIR) ECO_STAGE=7_eco $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl,$(ECO_DIR)/7_eco_extract.log)
 	@for mode in func shift; do for corner in slow fast; do \
 	  log=$(ECO_DIR)/7_eco_timing_$${mode}_$$corner.log; \

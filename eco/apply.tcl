@@ -69,8 +69,8 @@ proc source_net {reference} {
 }
 
 # STATE BEFORE THE EDITS
-# The fill is taken out, as in the release's ECO stage. Every net whose pins change, or whose cells move, loses its
-# wires and is routed again.
+# The fill is taken out, as in the release's ECO stage. Every net whose pins change, or whose cells move, is listed
+# for eco/route.tcl, which routes it again.
 set fill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -102,12 +102,6 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -start_incremental
 
 # NEW CONES
 set new_cells {}
@@ -220,6 +214,8 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# The placer then spreads the new cells by wire length among the locked start cells, and the legalizer puts them
+# on free sites
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -227,32 +223,81 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_placement -skip_initial_place -density 0.54
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus [dict get $start_cells [$inst getName]]
-}
-
 check_placement -verbose
 
-# ROUTING
-set touched 0
-set after [net_terminals]
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
+# REPAIR
+# Only what the edits touched is repaired: the new cells and nets, and the start nets that gained or lost a pin.
+# Every other start net is left untouched. The session holds the slow corner alone, as the release's setup repair
+# does, because with both corners loaded paths into ctl_clk read 0.7 ns worse than sign-off sees them.
+set masters {}
+foreach inst $locked {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-puts "eco: $touched nets routed again"
-global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
-detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set fixed_nets {}
+dict for {name pins} [net_terminals] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    lappend fixed_nets [$block findNet $name]
+  }
+}
+foreach net $fixed_nets {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
+puts [format "eco: slow setup before repair WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
-# Rerouted nets can break an antenna rule again. They get diodes and another routing pass, for at most three rounds.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The cones come without synthesis's buffers, as the release's netlist did before placement, so their fanout and
+# slew are repaired first. Start cells stay open to it, because it cannot buffer a net whose driver is held
+# (RSZ-3006), but a start cell that it resizes gets its own size back: it is locked in place, and a larger cell
+# would overlap its neighbours. Timing repair then resizes new cells alone.
+repair_design
+set restored {}
+foreach inst $locked {
+  set master [dict get $masters [$inst getName]]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend restored [$inst getName]
+  }
+}
+puts "eco: [llength $restored] start cells resized by the design repair and restored[expr {[llength $restored] ? ": $restored" : ""}]"
+puts [format "eco: slow setup after design repair WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+puts [format "eco: slow setup after repair WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 6 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+foreach object [concat $fixed_nets $locked] {
+  $object setDoNotTouch 0
+}
+set resized {}
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    lappend resized [$inst getName]
+  }
+}
+if {[llength $resized]} {
+  error "start cells resized: $resized"
+}
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE
+set touched {}
+dict for {name pins} [net_terminals] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  lappend touched $name
+}
+puts "eco: [llength $touched] nets to route again"
+set file [open $build/7_eco_touched.txt w]
+puts $file [join $touched \n]
+close $file
+
+foreach inst $locked {
+  $inst setPlacementStatus [dict get $start_cells [$inst getName]]
 }
 
 # The fill that the release placed is listed for eco/fill.tcl
@@ -261,4 +306,4 @@ foreach entry $fill {
   puts $file $entry
 }
 close $file
-save_checkpoint 7_eco_routed
+save_checkpoint 7_eco_placed

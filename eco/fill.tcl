@@ -14,11 +14,16 @@ foreach row [$block getRows] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_base [tcl::mathfunc::min {*}[dict keys $rows]]
 
 proc row_spans {inst} {
-  set box [$inst getBBox]
+  box_spans [$inst getBBox]
+}
+
+proc box_spans {box} {
   set spans {}
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+  set first [expr {$::row_base + (([$box yMin] - $::row_base) / $::row_height) * $::row_height}]
+  for {set y $first} {$y < [$box yMax]} {incr y $::row_height} {
     if {[dict exists $::rows $y]} {
       lappend spans $y [list [$box xMin] [$box xMax]]
     }
@@ -74,10 +79,17 @@ set file [open $build/7_eco_displaced.txt w]
 puts $file [join $displaced \n]
 close $file
 
-# The gaps that are left, from swept cells and around new ones
+# The gaps that are left, from swept cells and around new ones. Placement blockages, the macros' halos among
+# them, stay empty.
 set spans {}
 foreach inst [$block getInsts] {
   foreach {y span} [row_spans $inst] {
+    dict lappend spans $y $span
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  foreach {y span} [box_spans [$blockage getBBox]] {
     dict lappend spans $y $span
   }
 }
