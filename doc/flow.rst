@@ -26,6 +26,8 @@ final      ``8_final.odb``             checks, ``final.def`` and ``final.gds``, 
 views      ``views/``                  GDS, netlist, LEF, SDC, SPEF and Liberty per corner, pin list
 =========  ==========================  =====================================================================
 
+Revision 02, a functional ECO on this database, has targets of its own (section Revision 02).
+
 Two corners are used throughout: slow (1.08 V, 125 C, SRAMs at their slow view) and
 fast (1.32 V, -40 C, SRAMs at their 1.32 V, -55 C view). The typical corner is timed
 only for the clock-pin slew that sign-off limits there. The repair steps load both,
@@ -458,17 +460,90 @@ at the stream and AXI4-Lite inputs and its clock-to-output delay at their output
 it. It fails on a difference above 25 ps, the agreement we ask of the flow's own
 figures against sign-off, and on a figure that exists on one side only.
 
-``make signoff`` builds every stage to the views, the ECO included, writes the feed
+``make signoff`` builds every stage to the views, the ECO included, for release 1.2 in
+``build/evm`` and for revision 02 in ``build/eco`` (next section), writes the feed
 points of the IR analysis from the grid (``make power-sources``) and then runs:
 
-* ``signoff run signoff/evm.toml``
-* the four-state simulation of the RTL (``make xcheck``)
-* the shift through every scan chain of the final netlist
-* ``scripts/check_floorplan.tcl`` and ``scripts/report_loops.tcl`` on the final database
-* ``scripts/check_views.tcl`` at both corners
+* ``signoff run signoff/evm.toml`` and ``signoff run signoff/evm_rev02.toml`` side by
+  side, ``SIGNOFF_JOBS`` (7) jobs each
+* the four-state simulation of the RTL (``make xcheck``), and of revision 02's patched
+  RTL and bench
+* the shift through every scan chain of each final netlist
+* ``scripts/check_floorplan.tcl`` and ``scripts/report_loops.tcl`` on each final database
+* ``scripts/check_views.tcl`` at both corners on each database's views
+* ``scripts/compare_views.py`` on the LEF, pin list and Liberty models of the two
 
 Each of them runs even when one before it failed and prints PASS or FAIL with the last
-line of its log under ``build/evm/checks/``. The target fails at the end if any of
-them failed. ``signoff/evm.toml`` names the files under ``build/evm``, so the target
-refuses any other ``BUILD_DIR``. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off run,
-which then writes its figures to ``runs/signoff.csv`` (runs R6, R11, R12 and R13).
+line of its log under ``build/evm/checks/`` or ``build/eco/checks/``. The target fails
+at the end if any of them failed. ``signoff/evm.toml`` names the files under
+``build/evm``, so the target refuses any other ``BUILD_DIR``. The release's sign-off run
+compares its figures with the rows of ``evm`` in ``runs/signoff.csv`` (release 1.2's,
+run R13). ``SIGNOFF_FLAGS=--record`` passes ``--record`` to revision 02's run alone, which
+then writes its figures under the name ``evm_rev02`` and leaves the release's rows as
+they are.
+
+Revision 02
+-----------
+
+Revision 02 (interface document, Status counters) is a functional ECO on release 1.2's
+final database. Release 1.2's RTL, constraints and stage scripts stay as they are, so
+``make`` still builds release 1.2, and the lock check holds the RTL and constraints.
+The ECO's targets write under ``build/eco``:
+
+==============  ==============================  ===============================================================
+target          output                          work
+==============  ==============================  ===============================================================
+eco-src         ``src/``                        copy of the RTL, model, bench and cases, patched by
+                                                ``eco/rev02.patch`` (``scripts/eco_source.sh``)
+eco-synth       ``1_synth.v``                   the patched RTL through the release's ``flow/synth.tcl``
+eco-cones       ``cones.tcl``, ``cones.txt``    changed registers and their new fan-in cones
+                                                (``eco/netlists.tcl``, ``eco/cones.py``)
+eco-apply       ``7_eco.odb``                   ``eco/apply.tcl``, ``eco/route.tcl``, ``eco/fill.tcl``, then
+                                                extraction and timing per mode and corner
+eco-final       ``8_final.odb``                 the release's ``flow/final.tcl``
+eco-views       ``views/``                      the release's ``flow/views.tcl`` and ``scripts/pin_list.tcl``
+==============  ==============================  ===============================================================
+
+No tool computes the patch. The two synthesized netlists differ in structure well
+beyond the counters, because ABC maps the whole design again, so the changed registers
+are found by function. ``eco/netlists.tcl`` writes both netlists as JSON with the kit's
+cells as black boxes. ``eco/cones.py`` takes the outputs of registers and macros and the
+input ports as cut points, named alike in both netlists, and gives them the same 8,192
+random patterns. In each pattern a bus is free, near all ones or near all zeros, so that
+a test of a full count is reached. It evaluates the next state of every register and
+every output port in both netlists with the functions of the kit's Liberty, and lists
+the registers whose next state differs in any pattern. It fails if the two netlists
+have different registers, if a clock or reset pin or an output port changed, if no
+register changed, or on a cell or function it cannot read. For each changed register it
+writes the fan-in cone of the revision's netlist, buffers looked through, as cells named
+``rev02_cell_N`` on nets ``rev02_net_N``, with each leaf named by the register, macro or
+port that drives it. A random search is not a proof: sign-off's equivalence check
+proves the final netlist against the revision's synthesized one.
+
+``eco/apply.tcl`` reads release 1.2's ``8_final.odb`` with the slow corner alone, takes
+the fill out and lists it, creates the cone cells, reconnects the D pin of each changed
+register and removes every gate whose output then reaches no load, with the antenna
+diodes of its net, until none is left (registers, clock gates and macros stay). The
+removed names go to ``7_eco_removed.txt``; the sign-off configuration of revision 02
+lists them as frozen exceptions. Each new cell starts at the mean place of the cells it
+connects, found by relaxation, and every start cell is LOCKED while the global placer
+spreads the new cells from there (``-skip_initial_place``, density 0.54) and the
+legalizer puts them on free sites. Only what the edits touched is repaired: every start
+net whose pins did not change is dont-touch, ``repair_design`` buffers and sizes the new
+cones' nets (a start cell that it resizes gets its master back, since it stays in place),
+and ``repair_timing`` then resizes new cells alone at a 0.2 ns setup margin. The script
+fails if a start cell ends with another master. Every net whose pins, masters or places
+changed is written to ``7_eco_touched.txt``.
+
+``eco/route.tcl`` locks the start cells, opens an incremental global route, strips the
+wires of each touched net and connects one of its pins again so that the router takes it
+up, closes the incremental route and runs the detailed router and at most three antenna
+rounds. ``eco/fill.tcl`` puts back every fill cell of the release that no new cell
+covers, under its own name, and fills the remaining gaps of each row with the kit's
+fill cells, outside hard blockages and macro halos. Extraction and timing then run as
+in the release's ECO stage, one mode and corner a session, so the log holds the setup
+and hold of each. The final stage and the views are the release's scripts on
+``build/eco``.
+
+``make ci`` also patches the sources (``make eco-src``), runs the patched model's tests
+and runs ``signoff run signoff/evm_rev02.toml --only lock,design,bench``.

@@ -326,6 +326,9 @@ check                 bad input                               failure
                                                               status 1
 ``compare_views``     views of run R13 with the slow Liberty  ``compare views: ERROR .../evm_slow.lib line 2324:
                       view cut off at 80,000 bytes            the string is not closed``, exit status 2
+``eco/cones.py``      revision 02's synthesized netlist       ``cones: no register changed``, exit status 1
+                      given as both the release's and the
+                      revision's
 ====================  ======================================  =====================================================
 
 The bad inputs were run with the scripts as they stand, on a copy of the RTL and on an
