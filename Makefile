@@ -200,10 +200,12 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.inputs
 # The copied cones are placed and repaired with every start cell locked, routed incrementally and filled, and the
 # result is extracted and timed one corner and mode a session
 $(ECO_DIR)/7_eco.inputs: $(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb FORCE
-	$(call record_inputs,$(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb $(COMMON) eco/apply.tcl eco/route.tcl eco/fill.tcl)
+	$(call record_inputs,$(ECO_DIR)/cones.tcl $(BUILD_DIR)/8_final.odb $(COMMON) eco/apply.tcl eco/route.tcl eco/resize.tcl eco/fill.tcl $(FLOW_DIR)/eco_extract.tcl)
 $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco.inputs
 	$(call run_stage,BUILD_DIR=$(ECO_DIR) TIMING_CORNER=slow RELEASE_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) eco/apply.tcl,$(ECO_DIR)/7_eco.log)
 	$(call run_stage,BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/route.tcl,$(ECO_DIR)/7_eco_route.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) ECO_STAGE=7_eco_routed $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl,$(ECO_DIR)/7_eco_routed_extract.log)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) TIMING_CORNER=slow $(OPENROAD) eco/resize.tcl,$(ECO_DIR)/7_eco_resize.log)
 	$(call run_stage,BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/fill.tcl,$(ECO_DIR)/7_eco_fill.log)
 	$(call run_stage,BUILD_DIR=$(ECO_DIR) ECO_STAGE=7_eco $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl,$(ECO_DIR)/7_eco_extract.log)
 	@for mode in func shift; do for corner in slow fast; do \

@@ -329,6 +329,9 @@ check                 bad input                               failure
 ``eco/cones.py``      revision 02's synthesized netlist       ``cones: no register changed``, exit status 1
                       given as both the release's and the
                       revision's
+``eco/route.tcl``     the routed ECO database of run R14,     ``613 of 1083 touched nets have no wire after
+(wire check)          whose 613 nets made by the ECO were     routing: rev02_net_529 rev02_net_523 ...``, the
+                      left unrouted                           session stops with an error
 ====================  ======================================  =====================================================
 
 The bad inputs were run with the scripts as they stand, on a copy of the RTL and on an

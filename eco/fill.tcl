@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_checkpoint 7_eco_routed
+load_checkpoint 7_eco_resized
 set block [ord::get_db_block]
 
 # FILL
