@@ -498,8 +498,9 @@ eco-src         ``src/``                        copy of the RTL, model, bench an
 eco-synth       ``1_synth.v``                   the patched RTL through the release's ``flow/synth.tcl``
 eco-cones       ``cones.tcl``, ``cones.txt``    changed registers and their new fan-in cones
                                                 (``eco/netlists.tcl``, ``eco/cones.py``)
-eco-apply       ``7_eco.odb``                   ``eco/apply.tcl``, ``eco/route.tcl``, ``eco/fill.tcl``, then
-                                                extraction and timing per mode and corner
+eco-apply       ``7_eco.odb``                   ``eco/apply.tcl``, ``eco/route.tcl``, ``eco/resize.tcl``,
+                                                ``eco/fill.tcl``, then extraction and timing per mode and
+                                                corner
 eco-final       ``8_final.odb``                 the release's ``flow/final.tcl``
 eco-views       ``views/``                      the release's ``flow/views.tcl`` and ``scripts/pin_list.tcl``
 ==============  ==============================  ===============================================================
@@ -535,10 +536,20 @@ and ``repair_timing`` then resizes new cells alone at a 0.2 ns setup margin. The
 fails if a start cell ends with another master. Every net whose pins, masters or places
 changed is written to ``7_eco_touched.txt``.
 
-``eco/route.tcl`` locks the start cells, opens an incremental global route, strips the
-wires of each touched net and connects one of its pins again so that the router takes it
-up, closes the incremental route and runs the detailed router and at most three antenna
-rounds. ``eco/fill.tcl`` puts back every fill cell of the release that no new cell
+``eco/route.tcl`` locks the start cells and opens an incremental global route. Each
+touched start net loses its wires and has one pin taken off and put back, which marks it
+for the router. Each net that ``eco/apply.tcl`` created is made again with the same name,
+type and pins, because the router leaves a net without wires out even when it is marked
+(run R14: 613 nets stayed unrouted). The script then closes the incremental route, runs
+the detailed router and at most three antenna rounds, and fails if a touched net has no
+wire.
+
+The placement estimates read the new cones about 0.37 ns better than their routed wires
+(run R14). ``flow/eco_extract.tcl`` therefore extracts the routed database, and
+``eco/resize.tcl`` repairs setup on those wires in a session of the slow corner alone,
+resizing new cells only (start cells dont-touch, no buffering, 0.1 ns margin). Resized
+cells are legalized with the start cells locked, and their nets are routed again as
+above. ``eco/fill.tcl`` puts back every fill cell of the release that no new cell
 covers, under its own name, and fills the remaining gaps of each row with the kit's
 fill cells, outside hard blockages and macro halos. Extraction and timing then run as
 in the release's ECO stage, one mode and corner a session, so the log holds the setup

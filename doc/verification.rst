@@ -456,3 +456,9 @@ limit test removed   failure
 
 No other run reaches a limit, so ``saturate`` is the only run that tells the two
 revisions apart by their counters.
+
+In run R16, ``make signoff`` from a fresh checkout, revision 02's sign-off passed the
+bench (15 of 15 items: every run of release 1.2's bench and ``saturate`` on the patched
+RTL), the gate simulation (24 of 24: the twelve runs on the synthesized netlist and on the
+ECO's final netlist, from four starts each), coverage, mutants and equivalence, and the
+four-state run of the patched RTL and bench passed (record R16).

@@ -52,6 +52,11 @@ about 17 minutes, 0 violations) and ``eco/fill.tcl`` put back 116,385 of the rel
 fill cells, left out 830 that new cells now cover, and placed 1,377 new fill cells in the
 remaining gaps.
 
+Note: run R14 later found that ``eco/route.tcl`` of this run left every net that
+``eco/apply.tcl`` had created without wires (613 nets: 533 of the cones and 80 of the
+design repair), although the detailed router reported 0 violations (record R14). The
+timing, wire and rerouted-net figures of this run therefore leave those nets out.
+
 Timing of the ECO database, extracted, one mode and corner a session
 (``flow/eco_timing.tcl``), against R13's final figures:
 
@@ -64,10 +69,12 @@ shift  slow                    +3.845                          +0.126
 shift  fast                    +6.599                          +0.052
 =====  ======  ==============  ==============  ==============  ==============
 
-(R13's shift figures are in its sign-off report, not in its flow log.) The clock-pin slew
-at the typical corner rose from 112.5 ps to 135 ps, at
-``u_state/u_state_timing/u_gate_request/u_cell/CLK``, within the 150 ps limit; its cause
-was not traced in this run.
+(R13's shift figures are in its sign-off report, not in its flow log.) The final stage
+reported ``final typ: worst clock-pin slew 0.135 ns at
+u_state/u_state_timing/u_gate_request/u_cell/CLK``. Release 1.2's final stage reports
+the same line (run R14), while sign-off reads 112.5 ps for both databases (runs R13 and
+R14's fix test), so the figure did not move with the ECO; the flow and sign-off differ
+in which clock pins they count.
 
 ``signoff run signoff/evm_rev02.toml --only frozen,goals``: ports, pins, pin order,
 outline and clock tree kept; placement failed on the 274 swept cells, which the

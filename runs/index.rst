@@ -31,6 +31,9 @@ E14    cdcae04     R9 ECO       +0.101   0.0       +0.050    0         n/a    n/
 R12    98d081a     final        +0.067   0.0       +0.025    0         0      0.942 mm2
 E15    3193858     R12 ECO      +0.067   0.0       +0.024    0         0      n/a
 R13    8f152c3     final        +0.067   0.0       +0.024    0         0      0.942 mm2
+E16    21dd82f     rev 02 ECO   +0.063   0.0       +0.027    0         n/a    n/a
+R14    21dd82f     final, ECO   +0.063   0.0       +0.027    0         0      0.944 mm2
+R16    9776ce7     final, ECO   +0.027   0.0       +0.031    0         0      0.944 mm2
 =====  ==========  ===========  =======  ========  ========  ========  =====  ==========
 
 Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
@@ -40,7 +43,11 @@ Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
 ``R9_ctl_clk_hold.rst``, ``R10_leaf_merge.rst``, ``R11_macro_clocks.rst`` (release 1.1, signed off),
 ``S2_cell_count.rst``, ``P4_region_members.rst``, ``E14_control_rounds_on_R9.rst``,
 ``R12_release.rst`` (clean run, sign-off passed, views check failed), ``E15_port_nets.rst``,
-``R13_release.rst`` (release 1.2, clean run, signed off).
+``R13_release.rst`` (release 1.2, clean run, signed off), ``E16_rev02_eco.rst`` (first ECO of
+revision 02, by hand), ``R14_rev02_clean_run.rst`` (clean run, revision 02 failed on unrouted
+nets), ``R16_rev02_release.rst`` (release 1.3, clean run, not signed off). The rows of E16, R14
+and R16 give revision 02's figures on the ECO database; E16's and R14's leave out 613
+unrouted nets.
 ``signoff.csv`` holds the figures of the recorded sign-off run (R13, from commit de54997;
 release 1.1's and R12's are in the file at their commits). From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).

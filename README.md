@@ -8,81 +8,136 @@ error-vector statistics. Each carrier's loop state and MER sums live in five 64x
 512x64 SRAMs hold per-point bins of up to 16 carriers. The block is one flat macro, `evm`, on IHP
 SG13G2 at 120 MHz.
 
+Revision 02 of the register map (release 1.3) makes the three status counters hold at 0xFFFF
+instead of wrapping and reads ID 0x45564D02; it is made as an ECO on release 1.2's routed
+database.
+
 ![routed layout](runs/layout.png)
 
-The picture is the routed final database of run R13, release 1.2 (2137.5 x 1425 um): state
+The picture is the routed final database of revision 02, run R16 (2137.5 x 1425 um): state
 macros in the northwest, MER and bin macros in the southeast, the PLL keep-out in the
-northeast corner.
+northeast corner. It is release 1.2's layout with the new cones of the status counters and
+the ID bits placed among its cells.
 
 ## Status
 
-Release 1.2 (run R13, figures recorded in commit de54997) is the signed-off release. R13 was
-`make signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8f152c3 with
-`build/` linked to an empty folder, so every stage from synthesis on was built in the run. It
-ended `SIGNOFF PASS evm: 30 passed; not applicable: frozen, levels, faults, record`, and every
-script of the project passed: the four-state run, the scan shift of 8 chains, the floorplan
-check, the loop report and the views check at both corners (15 ps slow, 5 ps fast). `signoff run signoff/evm.toml --release` on de54997 then ended
-`SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults`, with the record at 17 of 17.
-Record: `runs/R13_release.rst`.
+Release 1.3 (revision 02, run R16) is **not signed off**. Release 1.2 (run R13) stays the
+signed-off release and is the frozen base of release 1.3.
+
+Run R16 was `make signoff NUM_THREADS=10` in a fresh clone of commit 9776ce7 with `build/`
+linked to an empty folder, so release 1.2 and revision 02 were both built from synthesis on in
+the run (1 hour 47 minutes). Its end:
+
+- release 1.2, `signoff run signoff/evm.toml`: `SIGNOFF PASS evm: 31 passed; not applicable: frozen, levels, faults`; its record check compared the
+  run's figures with R13's recorded ones, 17 of 17.
+- revision 02, `signoff run signoff/evm_rev02.toml`: `SIGNOFF FAIL evm_rev02 (not signed off): 30 passed; failed: goals, record; not applicable: levels, faults`.
+  - goals: 1,884 nets rerouted against the bound of 1,600 that was set from the synthesized
+    cones before the first ECO run (record E16). The count is the 613 nets that the ECO
+    created, the nets of the 274 swept cells, the 470 start nets whose pins changed, and
+    528 nets that the detailed router moved around them. The bound stays as it was set.
+  - record: `runs/signoff.csv` holds no figures of revision 02, because a failing run is not
+    recorded.
+  - every other check passed: equivalence of the final netlist with the patched RTL's
+    synthesis, the bench and gate simulation on both netlists, mutants and coverage on the
+    patched RTL, frozen (ports, pins, pin order, outline, clock tree, placement), timing,
+    electrical, clocks, routing, antennas, DRC, LVS, IR and power.
+- every script of the project passed on both databases: the four-state run, the scan shift of
+  8 chains, the floorplan check, the loop report and the views check at both corners; the
+  views comparison printed `compare views: LEF and pin list match. Liberty arcs moved by more than 1 ps: slow 244, fast 238, largest change +437.91 ps`.
+- `signoff run --release` was not run on revision 02, since its whole run failed.
+
+Record: `runs/R16_rev02_release.rst`; the earlier tries are records E16 and R14.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 92468d4 | R6 | `SIGNOFF PASS evm: 30 passed`, with utilization (56.8%) open in `signoff/pending`; the floorplan check failed; no release run |
 | 1.1 | 03e77e0, release run on 29cb294 | R11 | `SIGNOFF PASS evm: 31 passed` in `signoff run --release`; every project script passed; stages 1 to 4 taken from run R9 |
-| 1.2 | de54997 (clean run of 8f152c3) | R13 | `SIGNOFF PASS evm: 31 passed` in `signoff run --release` on de54997; every project script passed; every stage built in the run |
+| 1.2 | de54997 (clean run of 8f152c3) | R13 | `SIGNOFF PASS evm: 31 passed` in `signoff run --release` on de54997; every project script passed; every stage built in the run; frozen base of 1.3 |
+| 1.3 | clean run of 9776ce7 | R16 | not signed off: `SIGNOFF FAIL evm_rev02 (not signed off): 30 passed; failed: goals, record; not applicable: levels, faults`; every project script passed; no release run |
 
-Run R12 (98d081a), the first clean run for release 1.2, passed sign-off but failed the views
-check at the slow corner (28 ps against 25), because an ECO delay cell drove
-`s_axil_rdata[21]`; the ECO now leaves the nets of output ports untouched (runs R12, E15).
+### Targets (revision 02, run R16)
 
-The table gives run R13's figures, from sign-off where it was run; the release run on de54997
-reported the same figures.
+Figures of revision 02 from run R16's sign-off of `signoff/evm_rev02.toml` unless named
+otherwise; release 1.2's figures (run R13, repeated by R14 and R16) in the last column.
 
-| target | specification | measured | run |
+| target | specification | revision 02 (R16) | release 1.2 (R13) |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz, setup met with 5% OCV | met: +0.067 ns (`u_equalizer/tap_i[38]` to `u_equalizer/fir_product[94]`); recovery +0.227 ns | R13 signoff |
-| hold, slow and fast corners | met | met: +0.125 ns slow, +0.024 ns fast (`clk`), `ctl_clk` +0.344 ns slow and +0.102 ns fast; shift mode +0.052 ns fast | R13 signoff |
-| one-cycle loop paths | positive at both corners | worst setup +0.498 ns slow, worst hold +0.235 ns fast (table below) | R13 |
-| clock-pin slew | 150 ps at typical | 112.5 ps (`u_state/cap_eq_a[40]/CLK`, a register on an upper net of its gated tree; R11 58.3 ps) | R13 signoff |
-| slew, capacitance | Liberty and SDC limits | pass; SRAM inputs up to 0.516 ns (0.595 allowed), SRAM outputs up to 37.9 fF (64 allowed) | R13 signoff |
-| sustained rate | one block in 264 cycles | 257 cycles (`bench_block_cycles`) | R13 signoff |
-| carrier loop | 12 cycles or fewer | 12 cycles (`bench_carrier_loop_cycles`) | R13 signoff |
-| bench, gate simulation | every run passes | 14 of 14 bench items on RTL; gate simulation 22 of 22 (11 runs on each of the synthesized and final netlists) | R13 signoff |
-| mutants, coverage | limits of the sign-off configuration | pass; 98.5% lines, 96.7% branches, 93.3% of mutants; four mutants survive, argued in the verification plan, and no test kills them | R13 signoff |
-| equivalence, crossings, structure | | pass | R13 signoff |
-| constraints | both modes, every budget | sdc, constrained, exceptions pass | R13 signoff |
-| static IR drop | 3% per rail | 0.087% (1.04 mV) on VDD, 0.154% (1.85 mV) on VSS, fed at the TopMetal2 crossings | R13 signoff |
-| power | | 50.3 mW at typical on the workload (clock 14.3 mW) | R13 signoff |
-| routing, antennas, DRC, LVS | clean | pass: 0 router violations, 0 antenna violations, KLayout deck 0 violations (862 rules; the release run ran 590, the kit's extra rules left out); density was not checked by sign-off; LVS pass, SRAMs as black boxes | R13 signoff |
-| outline | 1.5:1, 2137.5 x 1425 um | 2137.5 x 1425 um | R13 |
-| utilization | 54% after tree and repair | 54.7% final (53% to 55% allowed by the check), 52.5% placed; 0.942 mm2 of cells, 546 hold delay cells | R13 |
-| keep-out, pin edges, layers, scan | as specified | floorplan check passes; 8 chains of 772 and 773 flops shift 837 bits each | R13 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 15 ps of the layout at the slow corner and 5 ps at the fast one (25 allowed) | R13 |
-| size | about 49,000 cells by the size check's rule (specification, Size) | 48,644 cells (buffers, delay cells and ties aside) in the synthesized netlist, 61,137 placed cells; 103,016 mapped | R13 signoff; run S2 |
+| core clock, slow corner | 120 MHz, setup met with 5% OCV | +0.027 ns (`u_stats/write_hi_q[56]` to `u_regs/rdata_q[1]`, a path into `ctl_clk`; `clk` registers +0.062 ns) | +0.067 ns |
+| hold, slow and fast corners | met | +0.126 ns slow, +0.031 ns fast; shift +0.052 ns fast | +0.125, +0.024; shift +0.052 |
+| one-cycle loop paths | positive at both corners | worst setup +0.498 ns slow, worst hold +0.235 ns fast (table below) | +0.498, +0.235 |
+| clock-pin slew | 150 ps at typical | 112.49 ps (at most 150), u_state/cap_eq_a[40]/CLK | 112.49 ps |
+| slew, capacitance | Liberty and SDC limits | pass; worst u_stats/u_bin_lo/u_sram/A_WEN 0.5166 ns (at most 0.5952); worst u_state/u_state_mer/u_sram/A_DOUT[6] 37.91 fF (at most 64) | pass |
+| sustained rate | one block in 264 cycles | 257 cycles | 257 |
+| carrier loop | 12 cycles or fewer | 12 cycles | 12 |
+| bench, gate simulation | every run passes | 15 of 15 bench items on the patched RTL (12 runs, `saturate` included); gate simulation 24 of 24 (12 runs on each netlist) | 14 of 14; 22 of 22 |
+| mutants, coverage | limits of the sign-off configuration | 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside); 98.497 % (at least 90) lines, 96.753 % (at least 90) branches | 93.3%; 98.5%, 96.7% |
+| equivalence | final netlist equals the resynthesized patched RTL | pass; 6181 of 6181 registers' next states proved equal to the synthesised netlist | pass |
+| frozen | ports, pins, pin order, outline, clock tree, placement kept | pass (7 of 7; the 274 swept cells listed) |  |
+| cells added | goal set from the cones | 613 (at most 1549) |  |
+| cells removed | goal set from the cones | 274 (at most 1258) |  |
+| cells resized | goal set from the cones | 0 (at most 0) |  |
+| cells moved | goal set from the cones | 0 (at most 0) |  |
+| nets rerouted | goal set from the cones | **1884 (at most 1600): the goal fails** |  |
+| static IR drop | 3% per rail | 0.0865 % (at most 3) VDD, 0.15383 % (at most 3) VSS | 0.087%, 0.154% |
+| power |  | 50.32 mW at typical on the workload (clock 14.30 mW) | 50.28 mW |
+| routing, antennas, DRC, LVS | clean | routing pass, antenna pass, DRC pass (862 rules; density not checked, SRAMs as black boxes), LVS pass | pass |
+| wire, cells |  | 3,554,473 um of wire, 944,363 um2 of cells | 3,490,452 um, 941,512 um2 |
+| utilization | 54% after tree and repair | 54.8% final (floorplan check) | 54.7% |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin list | built by `make signoff`; Liberty within 15 ps of the layout slow and 5 ps fast (25 allowed); LEF and pin list equal release 1.2's | 15 ps, 5 ps |
+| size | about 49,000 cells by the size check's rule | 103,616 mapped cells in the patched RTL's synthesis | 103,016 |
 
-All R13 figures are from commit 8f152c3's flow, recorded in de54997. The flow runs at a fixed
-thread count: R13 repeated R12's stages 1 to 6 and E15's ECO line for line at ten threads.
-The flow's one-corner figures after the ECO agree with sign-off's to the picosecond. Figures
-come from the records in `runs/`.
+### Setup and hold by clock, mode and corner, before and after the ECO
 
-### Loop paths (run R13, final database, extracted parasitics)
+Worst slack in ns from sign-off's timing of each mode and corner; before is release 1.2 (run
+R16's sign-off of `signoff/evm.toml`, equal to R13), after is revision 02 (run R16). "SRAM and
+gate pins" are the data pins of the SRAMs and the enables of the clock gates, all on `clk`.
+
+| mode | corner | endpoints | setup before | setup after | hold before | hold after |
+|---|---|---|---|---|---|---|
+| func | slow | SRAM and gate pins | +0.910 | +0.687 | +0.150 | +0.167 |
+| func | slow | `clk` registers | +0.067 | +0.062 | +0.125 | +0.126 |
+| func | slow | `ctl_clk` registers | +1.447 | +0.027 | +0.344 | +0.385 |
+| func | fast | SRAM and gate pins | +3.544 | +3.544 | +0.024 | +0.031 |
+| func | fast | `clk` registers | +3.714 | +3.714 | +0.052 | +0.052 |
+| func | fast | `ctl_clk` registers | +5.428 | +5.147 | +0.101 | +0.114 |
+| shift | slow | SRAM and gate pins | +5.096 | +5.078 | +0.170 | +0.176 |
+| shift | slow | `clk` registers | +4.402 | +4.393 | +0.125 | +0.126 |
+| shift | fast | SRAM and gate pins | +7.044 | +7.037 | +0.052 | +0.053 |
+| shift | fast | `clk` registers | +6.821 | +6.805 | +0.052 | +0.052 |
+
+### Loop paths (run R16, revision 02 final database, extracted parasitics)
 
 | group | setup slow ns | hold slow ns | setup fast ns | hold fast ns |
 |---|---|---|---|---|
 | carrier phase | 0.498 | 0.819 | 5.132 | 0.292 |
-| carrier frequency | 0.592 | 0.882 | 5.143 | 0.336 |
+| carrier frequency | 0.592 | 0.885 | 5.143 | 0.336 |
 | carrier phase shift | 1.022 | 0.696 | 5.317 | 0.254 |
 | carrier frequency shift | 0.866 | 0.755 | 5.252 | 0.273 |
-| carrier restored | 5.358 | 0.882 | 7.002 | 0.325 |
+| carrier restored | 5.354 | 0.885 | 7.001 | 0.326 |
 | carrier forwarded | 0.620 | 0.819 | 5.154 | 0.292 |
 | carrier updated | 0.592 | 0.985 | 5.143 | 0.363 |
-| timing integrator | 2.665 | 0.657 | 6.047 | 0.235 |
-| timing NCO | 1.867 | 0.739 | 5.655 | 0.266 |
-| timing restored | 4.492 | 0.869 | 6.776 | 0.307 |
-| timing forwarded | 1.886 | 0.739 | 5.670 | 0.266 |
-| timing updated | 1.867 | 0.657 | 5.655 | 0.235 |
+| timing integrator | 2.589 | 0.657 | 6.025 | 0.235 |
+| timing NCO | 1.869 | 0.739 | 5.656 | 0.266 |
+| timing restored | 4.489 | 0.873 | 6.775 | 0.308 |
+| timing forwarded | 1.888 | 0.739 | 5.670 | 0.266 |
+| timing updated | 1.869 | 0.657 | 5.656 | 0.235 |
 
-### Changes since release 1.1
+### Changes in release 1.3
+
+- ID reads 0x45564D02, and BLOCK_COUNT bits 15:0 and 31:16 and MALFORMED_COUNT bits 15:0 stop
+  at 0xFFFF (interface document, Status counters). The RTL, model, bench and cases of revision
+  02 are `eco/rev02.patch` applied to a copy; release 1.2's RTL and constraints are unchanged
+  (`git diff de54997 -- rtl constraints` is empty).
+- The bench has a run `saturate` that drives each counter past 0xFFFF, reads 0xFFFF, clears
+  the counters by a core reset and counts again (verification plan, Revision 02).
+- The ECO is scripted in `eco/` and built by `make` (flow notes, Revision 02): changed
+  registers found by simulating both synthesized netlists, their new cones copied into release
+  1.2's final database, dead gates swept, new cells placed among the locked start cells,
+  repaired, routed incrementally, resized on the routed wires and filled.
+- `make signoff` builds and signs off both release 1.2 and revision 02, and runs the project's
+  scripts on both databases; `make ci` adds revision 02's lock, design and bench checks.
+
+### Changes in release 1.2 (since release 1.1)
 
 - Paths that start or end at `ctl_clk` get hold repair on the global routes and in ECO control
   rounds, one corner and mode a session, on the extracted wires, at the 0.05 ns margin of the
@@ -100,6 +155,22 @@ come from the records in `runs/`.
 - The clock-pin slew rise since R11 is traced to one register on an upper tree net (R13).
 
 ### Open
+
+- Revision 02 is not signed off: the goal on rerouted nets (1,600) is exceeded, and no figures
+  of revision 02 are recorded. The detailed router rips up neighbour nets around the new wires
+  (528 in R16, 65 of them clock nets), which the bound did not allow for. No way
+  to hold the neighbours' wires was tried.
+- In the Liberty views the setup constraints of `s_axil_araddr[*]` rose by up to 438 ps at
+  the slow corner (integration notes, Revision 02), and the worst `ctl_clk` setup slack fell
+  from +1.447 ns to +0.027 ns (`u_stats/write_hi_q[56]` to `u_regs/rdata_q[1]`). The new
+  read-mux cone of the two ID bits gathers register outputs from across the die, and its cells
+  lie farther apart than release 1.2's mux did. The port budgets are unchanged, and sign-off
+  passes with them.
+- The changed registers are found by 8,192 random patterns, not by a proof; sign-off's
+  equivalence check then proves the final netlist against the patched RTL's synthesis, register
+  by register.
+- The placement estimates read the new cones about 0.37 ns better than their routed wires;
+  `eco/resize.tcl` repairs that after routing (run R14's database: -0.128 ns to +0.027 ns).
 
 - The sign-off clock-pin slew is 112.5 ps (R11 58.3 ps), within the 150 ps limit. The cause
   is one register, `u_state/cap_eq_a[40]`, which the tree builder hangs on an upper net of
@@ -140,16 +211,18 @@ KLayout with its Python module, Python 3 with NumPy and pytest, and the IHP SG13
 ## Use
 
 The test command is `make ci`. It runs the model's tests, the four-state run, `signoff run
-signoff/evm.toml --only lock,design,bench,mutants,coverage`, and the flow through placement with
-`signoff --early`, the floorplan check, the loop report and the scan shift. CI calls it from
-`.ci/run` (about 15 minutes).
+signoff/evm.toml --only lock,design,bench,mutants,coverage`, revision 02's patched sources, model
+tests and `signoff run signoff/evm_rev02.toml --only lock,design,bench`, and the flow through
+placement with `signoff --early`, the floorplan check, the loop report and the scan shift. CI
+calls it from `.ci/run` (about 15 minutes).
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command |
 | `make place` | synthesis, scan flops, floorplan, grid and placement in `build/evm/` |
 | `make views` | every stage to the final database, ECO included, and the hand-off views in `build/evm/views/` |
-| `make signoff` | `make views`, the IR feed points, `signoff run signoff/evm.toml` and the project's own scripts; fails if any fails (hours); `SIGNOFF_FLAGS=--record` records the run's figures |
+| `make eco-views` | revision 02: patched sources, synthesis, changed cones, the ECO on release 1.2's final database, final stage and views in `build/eco/` |
+| `make signoff` | `make views` and `make eco-views`, the IR feed points, `signoff run` of `signoff/evm.toml` and `signoff/evm_rev02.toml` side by side and the project's own scripts on both databases; fails if any fails (about two hours at ten threads); `SIGNOFF_FLAGS=--record` records revision 02's figures |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `make picture` | `runs/layout.png` from the routed final database |
 | `make pin-doc` | `doc/evm_pins.rst` from the views |
