@@ -516,10 +516,26 @@ every output port in both netlists with the functions of the kit's Liberty, and 
 the registers whose next state differs in any pattern. It fails if the two netlists
 have different registers, if a clock or reset pin or an output port changed, if no
 register changed, or on a cell or function it cannot read. For each changed register it
-writes the fan-in cone of the revision's netlist, buffers looked through, as cells named
+takes the fan-in cone of the revision's netlist, buffers looked through. It evaluates
+every cell output of the release's netlist on the same patterns, and walks each cone from
+the register's D pin. A net whose value equals, on every pattern, that of a release cell's
+output is proved equal to it before it is taken from that cell (``reuse``): both must
+depend on the same cut points, at most 22 of them, and agree on every assignment of them.
+Only the cells behind a net that is not taken are copied, as cells named
 ``rev02_cell_N`` on nets ``rev02_net_N``, with each leaf named by the register, macro or
-port that drives it. A random search is not a proof: sign-off's equivalence check
-proves the final netlist against the revision's synthesized one.
+port that drives it. ``eco/apply.tcl`` connects a reused net to the first of its proved
+cells that the final database still holds, and fails if none is there. The new loads of
+a reused net hang on a buffer of their own (``rev02_reuse_buf_N``), so that the release's
+net takes one small input more: in run E18, without such buffers, the added loads slowed
+release paths into the state macros' write data by up to 0.4 ns on the routed wires, and
+start cells may not be resized. Of the 533 cells
+of the new cones, 252 are copied and 117 nets are taken from the release (the proof
+rejected 50 candidates of equal random value). Run E17 took nets on the random patterns
+alone, and sign-off's equivalence check and gate simulation failed on nine counter bits.
+The first ECO runs (E16, R14, R16) copied the whole cones, and the detailed router then
+moved 528 untouched neighbours of the 613 new cells (run R16). The search for changed registers is random and not a proof:
+sign-off's equivalence check proves the final netlist against the revision's synthesized
+one.
 
 ``eco/apply.tcl`` reads release 1.2's ``8_final.odb`` with the slow corner alone, takes
 the fill out and lists it, creates the cone cells, reconnects the D pin of each changed

@@ -57,6 +57,29 @@ proc source_net {reference} {
   switch $kind {
     new { return [new_net $name] }
     port { return [port_net $name] }
+    reuse {
+      # A net of equal value in the release: the first of its cells that the database still holds. The new loads
+      # hang on a buffer of their own, so that the release's net takes one small input: without it, the added
+      # loads slowed release paths through these nets by up to 0.4 ns after routing (run E18).
+      foreach {cell cell_pin} $name {
+        set inst [$::block findInst [db_name $cell]]
+        if {$inst ne "NULL" && [[$inst findITerm $cell_pin] getNet] ne "NULL"} {
+          set net [[$inst findITerm $cell_pin] getNet]
+          set key [$net getName]
+          if {![dict exists $::reuse_buffers $key]} {
+            set index [dict size $::reuse_buffers]
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_1] ${::prefix}reuse_buf_$index]
+            [$buffer findITerm A] connect $net
+            set out [odb::dbNet_create $::block ${::prefix}reuse_net_$index]
+            [$buffer findITerm X] connect $out
+            lappend ::new_cells $buffer
+            dict set ::reuse_buffers $key $out
+          }
+          return [dict get $::reuse_buffers $key]
+        }
+      }
+      error "no cell of $name is in the database"
+    }
     inst {
       set net [[[db_inst $name] findITerm $pin] getNet]
       if {$net eq "NULL"} {
@@ -105,6 +128,7 @@ close $file
 
 # NEW CONES
 set new_cells {}
+set reuse_buffers {}
 foreach entry $eco_cells {
   lassign $entry name master pins
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -122,7 +146,7 @@ foreach entry $eco_roots {
   $term disconnect
   $term connect [source_net $reference]
 }
-puts "eco: [llength $new_cells] cells of the new cones, [llength $eco_roots] registers reconnected"
+puts "eco: [llength $new_cells] cells of the new cones, [dict size $reuse_buffers] of them buffers on reused nets, [llength $eco_roots] registers reconnected"
 
 # SWEEP
 # Gates whose outputs no longer reach a load are removed, with the antenna diodes on their nets, until none is left.

@@ -189,7 +189,90 @@ def changed_registers(release, revision, functions):
             new = evaluate(revision, functions, patterns, bit, revision_cache)
             if old != new:
                 raise SystemExit(f"cones: output {name}[{index}] changed outside a register")
-    return changed, len(registers)
+    return changed, len(registers), patterns, release_cache, revision_cache
+
+
+def support(netlist, bit):
+    # Cut points that a net depends on, named as Patterns names them
+    keys = set()
+    stack = [bit]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if isinstance(current, str) or current in seen:
+            continue
+        seen.add(current)
+        kind, name, pin = netlist.driver[current]
+        if kind == "port":
+            keys.add(("port", name))
+            continue
+        cell = netlist.cells[name]
+        if SEQUENTIAL.match(cell["type"]):
+            keys.add(("cell", name, pin))
+            continue
+        stack.extend(bits[0] for input_pin, bits in cell["connections"].items()
+                     if cell["port_directions"][input_pin] == "input")
+    return keys
+
+
+class Exhaustive:
+    # Every assignment of a few cut points, one pattern each: equal values on these patterns prove equal functions
+    LIMIT = 22
+
+    def __init__(self, keys):
+        self.keys = sorted(keys, key=repr)
+        width = 1 << len(self.keys)
+        self.mask = (1 << width) - 1
+        self.values = {}
+        for index, key in enumerate(self.keys):
+            # Pattern j sets key i where bit i of j is one: blocks of ones and zeros of 2**i patterns each
+            half = 1 << index
+            repeat = self.mask // ((1 << (2 * half)) - 1)
+            self.values[key] = repeat * (((1 << half) - 1) << half)
+
+    def value(self, key):
+        if key not in self.values:
+            raise SystemExit(f"cones: cut point {key} is outside the support")
+        return self.values[key]
+
+
+class Prover:
+    # Two nets are equal if their supports are the same few cut points and they agree on every assignment. Nets of
+    # the same support share their patterns and evaluated values.
+    def __init__(self, release, revision, functions):
+        self.release = release
+        self.revision = revision
+        self.functions = functions
+        self.sessions = {}
+
+    def equal(self, release_bit, revision_bit):
+        keys = support(self.release, release_bit)
+        if keys != support(self.revision, revision_bit) or len(keys) > Exhaustive.LIMIT:
+            return False
+        key = frozenset(keys)
+        if key not in self.sessions:
+            self.sessions[key] = (Exhaustive(keys), {}, {})
+        patterns, release_cache, revision_cache = self.sessions[key]
+        return (evaluate(self.release, self.functions, patterns, release_bit, release_cache) ==
+                evaluate(self.revision, self.functions, patterns, revision_bit, revision_cache))
+
+
+def release_index(release, functions, patterns, cache):
+    # Value of every cell output of the release netlist on the same patterns, buffers left out since they repeat
+    # their input. A value that is constant on every pattern is not indexed.
+    index = {}
+    for name in sorted(release.cells):
+        cell = release.cells[name]
+        if BUFFER.match(cell["type"]) or cell["type"].startswith("RM_"):
+            continue
+        for pin, bits in sorted(cell["connections"].items()):
+            if cell["port_directions"][pin] != "output" or isinstance(bits[0], str):
+                continue
+            value = evaluate(release, functions, patterns, bits[0], cache)
+            if value in (0, patterns.mask):
+                continue
+            index.setdefault(value, []).append((name, pin))
+    return index
 
 
 def tcl_word(text):
@@ -201,7 +284,7 @@ def main():
     functions = liberty_functions(liberty_path)
     release = Netlist(release_path)
     revision = Netlist(revision_path)
-    registers, compared = changed_registers(release, revision, functions)
+    registers, compared, patterns, release_cache, revision_cache = changed_registers(release, revision, functions)
     if not registers:
         raise SystemExit("cones: no register changed")
     for name in registers:
@@ -218,12 +301,47 @@ def main():
         leaves |= cone_leaves
         roots[register] = revision.source(revision.cells[register]["connections"]["D"][0])
 
-    numbers = {name: index for index, name in enumerate(sorted(cells))}
+    # REUSE
+    # A net of the new cones whose value equals, on every pattern, that of a cell output of the release netlist is
+    # taken from that cell, and the new cells behind it are left out, once the two are proved equal: the same cut
+    # points, at most 22 of them, and the same value on every assignment of them. Random patterns alone took nets
+    # that differ (run E17: nine counter bits failed the equivalence check). Sign-off's equivalence check proves the
+    # result against the resynthesized netlist. Cells are walked from the registers' D pins, so that only the cells
+    # behind an unmatched net are copied. The release cells that match are listed in order of name, and eco/apply.tcl
+    # takes the first one that the final database still holds.
+    index = release_index(release, functions, patterns, release_cache)
+    prover = Prover(release, revision, functions)
+    reused = {}
+    copied = {}
+    rejected = 0
+    stack = [roots[register][0] for register in registers]
+    seen = set()
+    while stack:
+        bit, (kind, name, pin) = revision.source(stack.pop())
+        if bit in seen or kind == "port" or SEQUENTIAL.match(revision.cells[name]["type"]):
+            continue
+        seen.add(bit)
+        value = evaluate(revision, functions, patterns, bit, revision_cache)
+        proved = [(cell, pin) for cell, pin in index.get(value, [])
+                  if prover.equal(release.cells[cell]["connections"][pin][0], bit)]
+        rejected += len(index.get(value, [])) - len(proved)
+        if proved:
+            reused[bit] = proved
+            continue
+        copied[name] = cells[name]
+        cell = revision.cells[name]
+        for input_pin, bits in cell["connections"].items():
+            if cell["port_directions"][input_pin] == "input":
+                stack.extend(bits)
+
+    numbers = {name: index for index, name in enumerate(sorted(copied))}
 
     def reference(bit):
         bit, (kind, name, pin) = revision.source(bit)
         if kind == "port":
             return f"port {tcl_word(name)}"
+        if bit in reused:
+            return "reuse {" + " ".join(f"{tcl_word(cell)} {cell_pin}" for cell, cell_pin in reused[bit]) + "}"
         if name in numbers:
             return f"new {PREFIX}net_{numbers[name]}"
         return f"inst {tcl_word(name)} {pin}"
@@ -231,7 +349,7 @@ def main():
     lines = ["# Generated by eco/cones.py from the two synthesized netlists; do not edit.",
              f"set eco_registers {{{' '.join(tcl_word(name) for name in registers)}}}",
              "set eco_cells {"]
-    for name in sorted(cells, key=numbers.get):
+    for name in sorted(copied, key=numbers.get):
         cell = revision.cells[name]
         pins = []
         for pin, bits in sorted(cell["connections"].items()):
@@ -260,11 +378,16 @@ def main():
     report.append(f"registers compared: {compared}, patterns: {Patterns.WIDTH}")
     report.append(f"revision cone cells (buffers looked through): {len(cells)}")
     report += [f"  {master}: {count}" for master, count in sorted(Counter(cells.values()).items())]
+    report.append(f"nets of the new cones taken from release cells proved equal: {len(reused)}")
+    report.append(f"release cells of equal value on the random patterns that the proof rejected: {rejected}")
+    report.append(f"new cells copied behind the other nets: {len(copied)}")
+    report += [f"  {master}: {count}" for master, count in sorted(Counter(copied.values()).items())]
     report.append(f"release cone cells of the same registers (buffers looked through): {len(old_cells)}")
     report.append(f"cone leaves: {len(leaves)} ({sum(1 for kind, _, _ in leaves if kind == 'port')} ports)")
     open(out_report, "w").write("\n".join(report) + "\n")
     print(f"cones: {len(registers)} changed registers, {len(cells)} cells in their new cones, "
-          f"{len(old_cells)} in the release's")
+          f"{len(old_cells)} in the release's; {len(reused)} nets taken from release cells proved equal ({rejected} candidates rejected), "
+          f"{len(copied)} cells copied")
 
 
 if __name__ == "__main__":
