@@ -248,6 +248,18 @@ foreach inst [$block getInsts] {
   }
 }
 global_placement -skip_initial_place -density 0.54
+# A buffer on a reused net starts on its driver, so that the legalizer puts it on the nearest free site and the
+# release's net gains a short stub: placed by wire length, the buffers drew the reused nets across to the new cones,
+# and release paths through them missed setup by 0.043 ns on the routed wires (run E19)
+foreach inst $new_cells {
+  if {![string match ${prefix}reuse_buf_* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "reused net of [$inst getName] has no driver"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+}
 detailed_placement
 check_placement -verbose
 
