@@ -545,7 +545,10 @@ removed names go to ``7_eco_removed.txt``; the sign-off configuration of revisio
 lists them as frozen exceptions. Each new cell starts at the mean place of the cells it
 connects, found by relaxation, and every start cell is LOCKED while the global placer
 spreads the new cells from there (``-skip_initial_place``, density 0.54) and the
-legalizer puts them on free sites. Only what the edits touched is repaired: every start
+legalizer puts them on free sites; a buffer on a reused net is first set on its driver's
+place, so that it lands on the nearest free site (run E19: placed by wire length, the
+buffers drew the reused nets towards the new cones, and release paths missed setup by
+0.043 ns). Only what the edits touched is repaired: every start
 net whose pins did not change is dont-touch, ``repair_design`` buffers and sizes the new
 cones' nets (a start cell that it resizes gets its master back, since it stays in place),
 and ``repair_timing`` then resizes new cells alone at a 0.2 ns setup margin. The script

@@ -205,9 +205,10 @@ counters): the three counters of BLOCK_COUNT and MALFORMED_COUNT stop at 0xFFFF 
 of wrapping, and ID reads 0x45564D02. Ports, pins, flops, clocks and memories are those
 of release 1.2. It was made as an ECO on release 1.2's final database (flow notes,
 Revision 02): the fan-in cones of the 50 changed registers (the three counters and two
-bits of the AXI4-Lite read register) were copied from the patched RTL's synthesis, the
-release's old cones swept, and the new cells placed and routed around the locked cells
-of release 1.2. Its views are written into ``build/eco/views/`` with the same names as
+bits of the AXI4-Lite read register) were built from the patched RTL's synthesis, taking
+release nets proved equal where they exist and copying the other cells, the release's
+dead cells swept, and the new cells placed and routed around the locked cells of release
+1.2. Its views are written into ``build/eco/views/`` with the same names as
 above.
 
 Measured in run R16 (``runs/R16_rev02_release.rst``):

@@ -332,6 +332,10 @@ check                 bad input                               failure
 ``eco/route.tcl``     the routed ECO database of run R14,     ``613 of 1083 touched nets have no wire after
 (wire check)          whose 613 nets made by the ECO were     routing: rev02_net_529 rev02_net_523 ...``, the
                       left unrouted                           session stops with an error
+``eco/cones.py``      the release cells whose outputs equal   ``117 nets taken from release cells proved equal
+(reuse proof)         a cone net on the 8,192 random          (50 candidates rejected)``; taken without the
+                      patterns (run E18)                      proof (run E17), 9 registers failed sign-off's
+                                                              equivalence check
 ====================  ======================================  =====================================================
 
 The bad inputs were run with the scripts as they stand, on a copy of the RTL and on an

@@ -131,8 +131,9 @@ gate pins" are the data pins of the SRAMs and the enables of the clock gates, al
 - The bench has a run `saturate` that drives each counter past 0xFFFF, reads 0xFFFF, clears
   the counters by a core reset and counts again (verification plan, Revision 02).
 - The ECO is scripted in `eco/` and built by `make` (flow notes, Revision 02): changed
-  registers found by simulating both synthesized netlists, their new cones copied into release
-  1.2's final database, dead gates swept, new cells placed among the locked start cells,
+  registers found by simulating both synthesized netlists, their new cones built into release
+  1.2's final database from release nets proved equal (each behind a buffer of its own) and
+  copied cells for the rest, dead gates swept, new cells placed among the locked start cells,
   repaired, routed incrementally, resized on the routed wires and filled.
 - `make signoff` builds and signs off both release 1.2 and revision 02, and runs the project's
   scripts on both databases; `make ci` adds revision 02's lock, design and bench checks.
