@@ -9,8 +9,9 @@ Release 1.2 (run R13) is the signed-off block, and these notes describe it. Run 
 ``make signoff`` from a fresh checkout of commit 8f152c3 with an empty build folder, and
 it passed sign-off and every script of the project; ``signoff run --release`` was then
 run on commit de54997, which holds its recorded figures. Release 1.3 is revision 02 of
-the block, a functional ECO on release 1.2's routed database; it is not signed off, and
-the section Revision 02 gives what changes for the chip. Every measured figure below
+the block, a functional ECO on release 1.2's routed database, signed off in run R18 and
+its release run on commit 01fb0ae; the section Revision 02 gives what changes for the
+chip. Every measured figure below
 names the run it comes from (``runs/``), and what was not checked is listed at the end.
 
 Outline and pins
@@ -211,52 +212,55 @@ dead cells swept, and the new cells placed and routed around the locked cells of
 1.2. Its views are written into ``build/eco/views/`` with the same names as
 above.
 
-Measured in run R16 (``runs/R16_rev02_release.rst``):
+Measured in run R18 (``runs/R18_rev02_release.rst``):
 
 * The abstract (``evm.lef``) and the pin list of revision 02 equal release 1.2's:
   ``scripts/compare_views.py`` found no difference in the LEF's pins, shapes and
   obstructions or in any row of the pin list.
-* Liberty arcs that moved by more than 1 ps: 244 of 286 arcs at the slow corner, 238 of 286 arcs at the fast corner. The largest are the setup
-  constraints of ``s_axil_araddr[*]``, up to +438 ps at the slow corner (s_axil_araddr[5], 3.43198 to 3.86989 ns), and the hold constraints of
-  the same pins, some of which fell. The address selects the read mux, and the mux of
-  ``rdata_q[0]`` and ``[1]`` (the ID bits) was copied from the patched RTL's synthesis
-  and placed among the locked cells, with leaves across the die, so its paths from the
-  address are longer than release 1.2's. The port budgets are unchanged (7.5 ns of the
-  16.666 ns ``ctl_clk`` period each way), and sign-off's setup and hold checks with them
-  pass. The list of every moved arc is written by ``make signoff`` to
-  ``build/eco/checks/compare_views.txt``; the table below gives the twelve largest moves
-  at the slow corner.
-* Timing at sign-off: setup +0.027 ns at the slow corner (release 1.2 +0.067), hold +0.031 ns at the fast corner (release 1.2 +0.024); the shift mode +3.839 ns setup and +0.052 ns hold.
-* Power on the bench's workload: 50.32 mW at typical (release 1.2 50.28 mW), clock 14.30 mW.
-* The detailed router moved the wires of 528 nets that the ECO did not touch,
-  65 of them clock nets; the clock tree's cells, places and sinks are unchanged
-  (sign-off's frozen check), and the clock figures above are measured on the new wires.
+* Liberty arcs that moved by more than 1 ps: 193 of 286 arcs at the slow corner, 176 of
+  286 at the fast corner. The largest are the setup constraints of ``s_axil_araddr[2]``
+  to ``[5]``, up to +524 ps at the slow corner (``s_axil_araddr[2]``, 3.81592 to 4.33979
+  ns), and the hold constraint of ``s_axil_araddr[2]``, which fell. The address selects
+  the read mux, and the mux of ``rdata_q[0]`` and ``[1]`` (the ID bits) was built from
+  the patched RTL's synthesis and placed among the locked cells, with leaves across the
+  die, so its paths from the address are longer than release 1.2's. The port budgets are
+  unchanged (7.5 ns of the 16.666 ns ``ctl_clk`` period each way), and sign-off's setup
+  and hold checks with them pass. The list of every moved arc is written by ``make
+  signoff`` to ``build/eco/checks/compare_views.txt``; the table below gives the twelve
+  largest moves at the slow corner.
+* Timing at sign-off: setup +0.062 ns at the slow corner (release 1.2 +0.067), hold
+  +0.026 ns at the fast corner (release 1.2 +0.024); the shift mode +3.844 ns setup and
+  +0.052 ns hold.
+* Power on the bench's workload: 50.29 mW at typical (release 1.2 50.28 mW), clock
+  14.30 mW.
+* 1,106 nets were rerouted, the nets of the new and swept cells, the start nets whose pins
+  changed, and neighbours that the detailed router moved; the clock tree's cells, places
+  and sinks are unchanged (sign-off's frozen check), and the clock figures above are
+  measured on the new wires.
 
-==========================  ==============  =====================  =====================
-port                        arc             slow: old, new ns      fast: old, new ns
-==========================  ==============  =====================  =====================
-``s_axil_araddr[5]``        setup_rising    3.43198, 3.86989       1.11486, 1.26619
-``s_axil_araddr[4]``        setup_rising    3.52555, 3.94110       1.14847, 1.27178
-``s_axil_araddr[4]``        hold_rising     0.24579, -0.11717      0.21032, 0.08341
-``s_axil_araddr[2]``        hold_rising     0.08743, -0.20558      0.12117, 0.02678
-``s_axil_araddr[2]``        setup_rising    4.13874, 4.41658       1.29639, 1.37683
-``s_axil_araddr[7]``        hold_rising     0.48721, 0.22834       0.30263, 0.21559
-``s_axil_araddr[3]``        setup_rising    4.32139, 4.55843       1.36548, 1.43931
-``s_axil_araddr[6]``        hold_rising     0.44985, 0.21652       0.29126, 0.21161
-``s_axil_araddr[3]``        hold_rising     0.32471, 0.10842       0.24105, 0.16040
-``s_axil_araddr[7]``        setup_rising    2.11914, 2.31567       0.62681, 0.68960
-``scan_out[2]``             rising_edge     3.25437, 3.42214       1.34887, 1.40800
-``s_axil_araddr[6]``        setup_rising    2.14904, 2.29898       0.64700, 0.69453
-==========================  ==============  =====================  =====================
+==========================  ==============  ================  ======================  ============
+port                        arc             transition        slow: old, new ns       change ps
+==========================  ==============  ================  ======================  ============
+``s_axil_araddr[2]``        setup_rising    rise              3.81592, 4.33979        +523.87
+``s_axil_araddr[4]``        setup_rising    rise              3.52555, 3.84780        +322.25
+``s_axil_araddr[5]``        setup_rising    fall              3.43198, 3.74486        +312.88
+``s_axil_araddr[3]``        setup_rising    rise              4.06585, 4.22249        +156.64
+``s_axil_araddr[2]``        hold_rising     rise              0.08743, -0.05283       -140.26
+``s_axil_wdata[20]``        setup_rising    rise              -0.03637, 0.01242       +48.79
+``s_axil_arvalid``          setup_rising    rise              1.40088, 1.44889        +48.01
+``s_axil_araddr[1]``        setup_rising    fall              1.46458, 1.50962        +45.04
+``s_axil_araddr[0]``        setup_rising    fall              1.56654, 1.61157        +45.03
+``s_axil_araddr[10]``       setup_rising    fall              1.57508, 1.62011        +45.03
+``s_axil_araddr[11]``       setup_rising    fall              1.48760, 1.53263        +45.03
+``s_axil_araddr[9]``        setup_rising    fall              1.53973, 1.58476        +45.03
+==========================  ==============  ================  ======================  ============
 
 What was not checked
 --------------------
 
-* Revision 02 (release 1.3) is not signed off: its sign-off run in R16 failed on the
-  project's own bound of rerouted nets and on the missing record of its figures, and no
-  release run was made (README, Status). Its views were built in run R16 and checked
-  against its database by ``scripts/check_views.tcl``, and its LEF and pin list compared
-  with release 1.2's.
+* Revision 02 (release 1.3) passed ``make signoff`` in run R18 (README, Status). Its views
+  were built in that run and checked against its database by ``scripts/check_views.tcl``,
+  and its LEF and pin list compared with release 1.2's.
 * Run R13 is the database these notes describe. Its whole sign-off run passed every
   check (timing, electrical, clocks, layout, DRC, LVS, IR, power and function), and the
   project's own scripts passed with it, the floorplan check at 54.7% utilization.

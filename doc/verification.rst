@@ -329,12 +329,12 @@ check                 bad input                               failure
 ``eco/cones.py``      revision 02's synthesized netlist       ``cones: no register changed``, exit status 1
                       given as both the release's and the
                       revision's
-``eco/route.tcl``     the routed ECO database of run R14,     ``613 of 1083 touched nets have no wire after
-(wire check)          whose 613 nets made by the ECO were     routing: rev02_net_529 rev02_net_523 ...``, the
-                      left unrouted                           session stops with an error
-``eco/cones.py``      the release cells whose outputs equal   ``117 nets taken from release cells proved equal
-(reuse proof)         a cone net on the 8,192 random          (50 candidates rejected)``; taken without the
-                      patterns (run E18)                      proof (run E17), 9 registers failed sign-off's
+``eco/route.tcl``     wire check: the routed ECO database     ``613 of 1083 touched nets have no wire after
+                      of run R14, whose 613 nets made by      routing: rev02_net_529 rev02_net_523 ...``, the
+                      the ECO were left unrouted              session stops with an error
+``eco/cones.py``      reuse proof: the release cells whose    ``117 nets taken from release cells proved equal
+                      outputs equal a cone net on the 8,192   (50 candidates rejected)``; taken without the
+                      random patterns (run E18)               proof (run E17), 9 registers failed sign-off's
                                                               equivalence check
 ====================  ======================================  =====================================================
 
@@ -461,8 +461,8 @@ limit test removed   failure
 No other run reaches a limit, so ``saturate`` is the only run that tells the two
 revisions apart by their counters.
 
-In run R16, ``make signoff`` from a fresh checkout, revision 02's sign-off passed the
+In run R18, ``make signoff`` from a fresh checkout, revision 02's sign-off passed the
 bench (15 of 15 items: every run of release 1.2's bench and ``saturate`` on the patched
 RTL), the gate simulation (24 of 24: the twelve runs on the synthesized netlist and on the
 ECO's final netlist, from four starts each), coverage, mutants and equivalence, and the
-four-state run of the patched RTL and bench passed (record R16).
+four-state run of the patched RTL and bench passed (record R18).

@@ -31,7 +31,7 @@ back afterwards. Two findings:
 The router's moves scale with the number of new cells, so the next runs cut the cells.
 
 E17: cones that reuse release nets, random match
------------------------------------------------
+------------------------------------------------
 
 ``eco/cones.py`` evaluated every cell output of the release's netlist on the same 8,192
 patterns as the changed-register search, and took a cone net from a release cell of equal

@@ -34,10 +34,11 @@ R13    8f152c3     final        +0.067   0.0       +0.024    0         0      0.
 E16    21dd82f     rev 02 ECO   +0.063   0.0       +0.027    0         n/a    n/a
 R14    21dd82f     final, ECO   +0.063   0.0       +0.027    0         0      0.944 mm2
 R16    9776ce7     final, ECO   +0.027   0.0       +0.031    0         0      0.944 mm2
-E17    pre 9390a24 rev 02 ECO   +0.067   0.0       n/a       0         n/a    n/a
-E18    pre 9390a24 rev 02 ECO   -0.413   -2.988    n/a       0         n/a    n/a
+E17    by hand     rev 02 ECO   +0.067   0.0       n/a       0         n/a    n/a
+E18    by hand     rev 02 ECO   -0.413   -2.988    n/a       0         n/a    n/a
 E19    9390a24     rev 02 ECO   -0.043   -0.068    n/a       0         n/a    n/a
 E20    940ed2d     rev 02 ECO   +0.062   0.0       +0.026    0         0      0.943 mm2
+R18    940ed2d     final, ECO   +0.062   0.0       +0.026    0         0      0.943 mm2
 =====  ==========  ===========  =======  ========  ========  ========  =====  ==========
 
 Records: ``S1_first_synthesis.rst``, ``P1_first_placement.rst``,
@@ -52,7 +53,10 @@ revision 02, by hand), ``R14_rev02_clean_run.rst`` (clean run, revision 02 faile
 nets), ``R16_rev02_release.rst`` (release 1.3, clean run, not signed off). The rows of E16, R14
 and R16 give revision 02's figures on the ECO database; E16's and R14's leave out 613
 unrouted nets. ``E17_rev02_reuse.rst`` (E17 to E20: held neighbours, cones that reuse the
-release's nets; setup of E17 to E19 from the flow's routed timing, E20's from sign-off).
-``signoff.csv`` holds the figures of the recorded sign-off run (R13, from commit de54997;
-release 1.1's and R12's are in the file at their commits). From run R3 on, WNS and hold are sign-off's figures where a
+release's nets; setup of E17 to E19 from the flow's routed timing, E20's from sign-off),
+``R18_rev02_release.rst`` (release 1.3, clean run, revision 02 signed off; its row gives
+revision 02's figures).
+``signoff.csv`` holds the figures of the recorded sign-off runs: rows ``evm`` from R13
+(commit de54997) and rows ``evm_rev02`` from R18 (commit 01fb0ae); release 1.1's and R12's
+are in the file at their commits. From run R3 on, WNS and hold are sign-off's figures where a
 sign-off run was made (the flow's own figures are in each record).
