@@ -32,7 +32,7 @@ First round
        and a clear never reached a carrier that was always forwarded.
      - high
      - Sum of 40 bits, count of 23 bits and a stop flag that freezes both before
-       either can overflow. A clear applies at the carrier's next block start,
+       either can overflow. A clear applies at the carrier's next block,
        restored or forwarded.
      - run ``mer``: clear mid-stream, exact sums, stop at the sum and count limits
        reached through MER_PRESET
@@ -132,8 +132,8 @@ Second round
      - Symbols formed before the equalizer line was full fed errors of about a ring
        radius into every loop at each block start.
      - medium
-     - Symbols 0 and 1 of a block give no error term to any loop, while the phases
-       still advance.
+     - Symbol 0 of a block gives no error term to any loop, while the phases still
+       advance.
      - every run, bit exact against the model
    * - S6
      - An unlocked carrier's timing integrator could wander until a block yielded

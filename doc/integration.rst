@@ -107,8 +107,8 @@ reset alone         core                                             control por
 ==================  ===============================================  ==============================================
 
 The interface document (Resets) gives the cycle at which each port takes its first
-transfer after a reset ends. The shortest pulses in the testbench are 8 cycles with
-both inputs low and about 16 cycles for a lone reset.
+transfer after a reset ends and the width that a reset needs. The shortest pulses in
+the testbench are 8 cycles with both inputs low and about 16 cycles for a lone reset.
 
 Port budgets
 ------------

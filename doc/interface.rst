@@ -3,7 +3,7 @@ Bluebill-EVM interface
 
 The block has one clock input, two resets, a sample stream in, a symbol stream out,
 an AXI4-Lite control port on the divided clock and eight scan chains. Arithmetic,
-state and loop rules are in the specification (doc/plan.rst).
+state and loop rules are in the Bluebill-EVM specification.
 
 Ports
 -----
@@ -46,9 +46,11 @@ Control port
 The AXI4-Lite slave runs on ``ctl_clk``, which is ``clk`` divided by two inside the
 block. A host on ``clk`` drives its inputs and samples its outputs only at the
 ``clk`` edges that end a cycle in which ``ctl_phase`` is high. The slave takes one
-write (AW and W together) and one read at a time. A read and a write accepted in the
-same cycle are independent, and a read of the address being written returns the old
-value. ``wstrb`` is ignored and every write is a full word.
+write (AW and W together) and one read at a time. A transfer is taken at the ``clk``
+edge that samples its VALID and READY high, and the rules below count cycles between
+such edges. A read and a write accepted in the same cycle are independent, and a read
+of the address being written returns the old value. ``wstrb`` is ignored and every
+write is a full word.
 
 Unmapped or unaligned addresses and writes to read-only registers answer SLVERR
 and change nothing. Reads of unmapped or unaligned addresses return 0 with SLVERR
@@ -86,11 +88,12 @@ offset  name             type  fields
 0x040   MER_SELECT       RW    5:0 carrier for MER reads
 0x044   MER_DATA_LO      RO    fetches the selected carrier's MER word, returns
                                bits 31:0
-0x048   MER_DATA_HI      RO    bits 63:32 of the word fetched by the last
-                               MER_DATA_LO read
+0x048   MER_DATA_HI      RO    bits 63:32 of the word of the last MER fetch
+                               that answered OKAY
 0x04C   BIN_ADDR         RW    8:5 slot, 4:0 point
 0x050   BIN_DATA0        RO    fetches the addressed bin, returns bin_lo 31:0
-0x054   BIN_DATA1        RO    bin_lo 63:32 of the bin fetched last
+0x054   BIN_DATA1        RO    bin_lo 63:32 of the last bin fetch that
+                               answered OKAY
 0x058   BIN_DATA2        RO    bin_hi 31:0
 0x05C   BIN_DATA3        RO    bin_hi 63:32
 0x060   BIN_CLEAR        W1S   15:0 write 1 to clear a stopped slot's bins;
@@ -100,6 +103,8 @@ offset  name             type  fields
 0x080   SLOT_CTRL0..15   RW    5:0 carrier, 8 enable, 9 freeze; at 0x080 + 4s
 0x100   PROFILE0         RW    eight words a profile, at 0x100 + 0x20p, p = 0..3
 ======  ===============  ====  =================================================
+
+Bits outside the fields read 0, and writes to them have no effect.
 
 Profile words, at ``0x100 + 0x20p + offset``:
 
@@ -117,6 +122,8 @@ offset  name         fields
 0x1C    GAINS1       4:0 EQ_SHIFT_CMA, 12:8 EQ_SHIFT_DD
 ======  ===========  ====================================================
 
+R0, R1, R2, TH01, TH12 and CMA_R2 are unsigned.
+
 Status counters
 ---------------
 
@@ -125,6 +132,11 @@ adds one for every block or beat of its kind and stops at 0xFFFF, where it stays
 until a core reset clears it. A control reset leaves them as they are. A host that
 polls them slowly therefore reads 0xFFFF once a count has reached its limit, never a
 small value after a wrap.
+
+A block is counted when it starts. A BLOCK_COUNT read taken no later than the edge
+that takes the block's first beat does not show it, and a read taken after the block's
+first output beat does. With the stream idle before the block, a read taken 5 cycles
+or more after its first beat shows it.
 
 This is revision 02 of the register map. Revision 01, the RTL of release 1.2, reads
 ID 0x45564D01, and its three counters wrap from 0xFFFF to 0. The two revisions differ
@@ -139,12 +151,20 @@ the held word, so a 64-bit MER word or a 128-bit bin is always read whole. The
 fetch uses a free port cycle of the macro and takes a few core cycles, and RVALID
 waits for it.
 
-* A MER fetch returns the word as written back at the carrier's last block start,
-  so it holds whole blocks only.
+* A fetch uses MER_SELECT or BIN_ADDR as set by the writes taken before it. A write
+  taken at the same edge as the fetch is not seen.
+* A MER fetch returns the carrier's word as last written back, so it holds whole
+  blocks only. The word of a block is written back when the token of the next block,
+  of any carrier, reaches the stats unit, which is before that block's first output
+  beat. A fetch taken after the first output beat of a later block therefore includes
+  the block, and while no block follows, the macro holds the word from before it.
 * A bin fetch of a slot that is not stopped answers SLVERR and fetches nothing.
 * During a core reset or the sweep (STATUS bit 0), or from the core isolation of a
   reset that starts while the fetch waits, a fetch answers SLVERR at once and does
   not touch the core.
+* A fetch that answers SLVERR returns 0 and leaves the holding registers as they are.
+  MER_DATA_HI and BIN_DATA1 to BIN_DATA3 read 0 after a control reset, power-on
+  included, until a fetch loads them, and a core reset leaves them as they are.
 * A control reset discards a fetch in progress. The first fetch after the reset is
   answered fresh.
 
@@ -175,9 +195,16 @@ one that samples the reset input at its new level, which is edge 1.
 * A control reset does not touch the stream input. ``s_axis_tready`` keeps its usual
   timing through the reset and after it, and blocks that start meanwhile are discarded
   and counted in BLOCK_COUNT bits 31:16.
-* Requested restarts, MER clears and bin clears wait in the core. A core reset drops
-  them, and a control reset keeps them, so RESTART, MER_CLEAR and BIN_CLEAR read the
-  same requests before and after it.
+* Requested restarts, MER clears and bin clears wait in the core until they are
+  applied. A core reset drops the pending ones together with every command that the
+  slave takes up to edge 2 after ``rst_n`` rises, and these writes still answer OKAY.
+  A restart written while ``rst_n`` is low therefore reads as not pending once the
+  sweep has ended and is never applied, while one written during the sweep reads as
+  pending and applies at the carrier's next block. A control reset drops none of
+  them, and each is applied as usual. Bin clears go on during the reset, and a block
+  that started before it applies a pending restart or MER clear.
+* A lone reset needs no minimum width. Low at one ``clk`` edge, it acts as above,
+  counted from that edge, and a core reset is followed by the sweep.
 * Outside a reset, an idle slave takes a request at the second control edge after it
   is offered, because its ready outputs are registered.
 
@@ -187,31 +214,48 @@ input may then rise first, and the rules above apply to the domain whose input r
 Where requests meet
 -------------------
 
-==============================================  =========================================
+Each bound below counts ``clk`` edges from an event at the ports. A block's first
+beat is placed at the edge that takes it, and its first output beat at the first edge
+that samples ``m_axis_tvalid`` high for the block. A block with fewer than two symbols
+has no output beat.
+
+==============================================  ====================================================
 requests                                        outcome
-==============================================  =========================================
-configuration write and a block start           the block uses the values whose write
-                                                response the host saw before its first
-                                                beat; a write in flight then may or may
-                                                not be seen (order free)
-SLOT_CTRL or freeze write and a bin update      symbols that reach the stats unit after
-in flight                                       the write takes effect follow it; an
-                                                update already read completes
-host bin fetch and a bin update                 the fetch waits for a free port cycle
-                                                and returns the bin with every earlier
-                                                update written (slot stopped)
-bin clear and a bin update                      a clear runs only on a stopped slot,
-                                                which takes no updates
-MER clear and the carrier's write-back          the clear applies at the next block
-                                                start, after the write-back of the
-                                                block before
-MER fetch and the carrier's write-back          the fetch returns the word before or
-                                                after the write-back (order free), never
-                                                a mix
-restart and a block of that carrier in flight   applies at the carrier's next block start
-AXI4-Lite read and write in one cycle           independent; the read returns the old
-                                                value of the written register
+==============================================  ====================================================
+configuration write (ENABLE, PROFILE_SEL, a     the block takes these values at its start, which
+profile word) and a block start                 waits for the token of the block before (about
+                                                30 cycles after a short block). A write taken no
+                                                later than the block's first beat is seen, and one
+                                                taken after its first output beat, or after a
+                                                BLOCK_COUNT read that counts the block, is not.
+                                                The order is free between.
+SLOT_CTRL or freeze write and a bin update      a symbol reaches the stats unit 4 cycles after its
+                                                output beat. It follows a write taken up to 3
+                                                cycles after that beat, and not one taken later.
+                                                An update already read completes.
+host bin fetch and a bin update                 the fetch waits for a free port cycle and returns
+                                                the bin with every earlier update written (slot
+                                                stopped)
+host bin fetch and a bin clear of the same      the fetch returns the whole bin as it was before
+slot                                            the clear, or zero (order free)
+bin clear and a bin update                      a clear of a running slot is ignored, and a slot
+                                                takes no updates until its clear is done
+MER clear and a block of the carrier            the clear is applied when the token of the
+                                                carrier's next block reaches the stats unit,
+                                                after the block before is written back and before
+                                                the block's first output beat. A clear taken no
+                                                later than the block's first beat applies to it
+                                                (or to an earlier block of the carrier still in
+                                                flight), and one taken after its first output
+                                                beat applies to a later block. The order is free
+                                                between, and no block is cleared in part.
+MER fetch and the carrier's write-back          the fetch returns the word before or after the
+                                                write-back (order free), never a mix
+restart and a block of that carrier in flight   applies at the carrier's next block start, with
+                                                the bounds of a configuration write
+AXI4-Lite read and write in one cycle           independent; the read returns the old value of
+                                                the written register
 any access during a control reset               ready signals low, no transfer
 host fetch during a core reset or the sweep     SLVERR at once
 stream beat during a core reset or the sweep    ``s_axis_tready`` low, no transfer
-==============================================  =========================================
+==============================================  ====================================================

@@ -10,7 +10,7 @@ macros. The chip places one instance east of the ADC and channelizer.
 
 This document is the specification that the RTL, the reference model
 (``model/evm_model.py``) and the testbench are written from. The ports and the
-register map are in the interface document (doc/interface.rst).
+register map are in the Bluebill-EVM interface document.
 
 Data flow
 ---------
@@ -29,7 +29,7 @@ unit             work
 ===============  ==============================================================
 evm_input        AXI4-Stream slave, block framing, carrier switch, configuration snapshot
 evm_timing       cubic Farrow interpolator, Gardner detector, timing loop, 24-bit NCO, symbol queue, slot issue
-evm_equalizer    6-tap T/2 complex FIR, CMA then DD-LMS update
+evm_equalizer    4-tap T/2 complex FIR, CMA then DD-LMS update
 evm_carrier      sine and cosine table, derotator, point-frame error, second-order loop, 24-bit phase, DD error rotation
 evm_slicer       QPSK, 8PSK, 16APSK and 32APSK decisions, stream-out registers
 evm_stats        MER sums of every carrier, per-point bins of up to 16 slots, host reads of bins
@@ -369,10 +369,13 @@ add, the stop flag is set if the count is ``2**23 - 1`` or the sum is at least
 ``2**40 - 2**25``, so no later add can overflow and the sums stay exact until they
 are cleared.
 
-A host clear (``MER_CLEAR``) of carrier ``c`` is applied at ``c``'s next block
-start, whether its state is restored or forwarded: the word is replaced by
-``MER_PRESET`` (zero after reset) before the block's first symbol. A
-clear applies once and then reads back as done.
+A host clear (``MER_CLEAR``) of carrier ``c`` is applied when the token of ``c``'s
+next block reaches the stats unit, whether its state is restored or forwarded. The
+word is then replaced by ``MER_PRESET`` as it stands, before the block's first symbol
+is added, and the clear reads back as done. The interface document (Where requests
+meet) bounds this point by port events. ``MER_PRESET`` serves the clears of all 64
+carriers and must not be written while a MER clear is pending. A preset at or beyond
+a limit must have its stop flag set, because the flag is set only after an add.
 
 Bins
 ~~~~
@@ -398,15 +401,17 @@ least ``S**2 / n``, so with fewer than ``2**14`` symbols the power limit is reac
 well before either error sum could leave its 25 bits. A slot also stops while its
 freeze bit is set. A stopped slot takes no updates. The host reads the bins of a
 stopped slot. A bin clear of a stopped slot zeroes its 32 bins in free port cycles
-and clears its stop flag. Both bin macros are cleared by the reset sweep.
+and clears its stop flag. A clear of a running slot is ignored and never reads as
+pending. A pending clear runs to its end, and the slot takes no updates until it is
+done, even if the slot is unfrozen meanwhile (as by a control reset). Both bin macros
+are cleared by the reset sweep.
 
 Each update is a read, a capture at the macro pins, an add and a write, in four
 consecutive cycles. Symbols come at most once a slot, so the write of one update
 always lands before the read of the next, and the macro itself forwards the sum to
 the next symbol that hits the same bin. No bypass path is built, because it could
 never be used. An update takes two port cycles, so two port cycles of every slot
-are free for host reads, bin clears and the sweep. A bin clear of a slot that is
-not stopped is ignored and never reads as pending.
+are free for host reads, bin clears and the sweep.
 
 Per-carrier state
 -----------------
@@ -453,7 +458,7 @@ own fields, with the macros' bit masks, and loads the captured words.
   stale, and each unit keeps its live state (forwarded).
 * A restart (``RESTART``) of the carrier makes every unit load the initial state
   instead, MER sums included, and it is applied at the carrier's next block start.
-  A MER clear pending for the same block start is applied after it.
+  A MER clear applied to the same block loads the preset over it.
 * The timing unit increments the block counter at every block start.
 
 Interpolator and equalizer histories are not saved. Each block starts with empty

@@ -62,9 +62,10 @@ command         action
 ``#`` text      comment
 ==============  ===================================================================
 
-A read of a MER word returns the word written back at the carrier's last block
-start, so the model tracks the macro contents apart from the live state, and the
-expected values of ``r`` lines follow that rule.
+A MER fetch returns the carrier's word as last written back, and a block's word is
+written back only when the next block's token reaches the stats unit (interface
+document, Host reads of sums and bins). The model therefore tracks the macro contents
+apart from the live state, and the expected values of ``r`` lines follow that rule.
 
 Runs
 ----
@@ -99,12 +100,12 @@ reset_core         core reset alone in mid-block, with the next block's first be
                    from inside the reset and taken after the sweep (case
                    ``reset_core_traffic``, configuration kept), a write and a MER fetch in
                    the first cycle after the reset ends, sweep reads answer SLVERR, pending
-                   restarts and clears dropped, and a second reset in the cycle after an
-                   AR (R4)
+                   restarts and MER clears dropped, and a second reset in the cycle after
+                   an AR (R4)
 reset_ctl          control reset alone in mid-block with requests held through it, a
                    discarded block whose first beat is offered as it ends, then after an
                    AR with a fetch, a write and a one-beat block in the first cycle after
-                   it ends, pending restarts and clears kept (R4)
+                   it ends, pending restarts and MER clears of idle carriers kept (R4)
 power_on           each reset released first at power-on, then an AXI4-Lite access (R7)
 =================  ========================================================================
 

@@ -186,8 +186,8 @@ ports are timed against their clock at the port.
   gives a buffer that drives 219 um (record R13). No fix was tried.
 - The southeast macros share one branch since R12 and take their clock 0.15 to 0.19 ns later than
   in R11, and the MER macro's buffer input sees 0.235 ns at typical (R11 0.105 ns).
-- Four mutants survive. The verification plan gives the argument for each (`doc/verification.rst`,
-  Surviving mutants); no test was found that kills them, and the bench cannot assert the internal
+- Four mutants survive. The verification document gives the argument for each (Surviving
+  mutants); no test was found that kills them, and the bench cannot assert the internal
   properties in the mutants check, which simulates a flattened netlist.
 - A scratch build with every register starting at a random value failed early on the unmodified
   RTL. The failures come from the simulator, where an internal reset that is low from time zero
